@@ -13,7 +13,19 @@ TOP_VIEWS = $(TOP_PARTITION_LIB) $(TOP_PARTITION_LIB_FAST)
 TOP_ENV = TOP_OUT=$(TOP_DIR) PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_LIB=$(TOP_PARTITION_LIB) \
     PARTITION_LIB_FAST=$(TOP_PARTITION_LIB_FAST)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-final top-clocks top-clean
+# top_check(database, reports[, spef]): func and the flow's SDC at SS and FF, four sessions
+# side by side at two threads each
+define top_check
+	status=0; pids=; for corner in SS FF; do for mode in func flow; do \
+	    lib=$(TOP_PARTITION_LIB); if [ $$corner = FF ]; then lib=$(TOP_PARTITION_LIB_FAST); fi; \
+	    CORNER=$$corner MODE=$$mode CHECK_DB=$(1) CHECK_REPORTS=$(2) PARTITION_LIB=$$lib \
+	    $(if $(3),CHECK_SPEF=$(3)) openroad -threads 2 -exit -no_init -log $(2)/check_$${mode}_$$corner.log \
+	    flow/top_check.tcl & pids="$$pids $$!"; done; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(2)/check_*_*.txt | grep ' wns '; exit $$status
+endef
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-eco top-final top-clocks top-clean
 
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
@@ -22,6 +34,7 @@ top-place: $(TOP_DIR)/place.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-groute: $(TOP_DIR)/groute.odb
 top-route: $(TOP_DIR)/route.odb
+top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.gds
 top-clocks: $(TOP_DIR)/clocks.done
 
@@ -47,14 +60,14 @@ $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.stamp
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/pdn.log flow/top_pdn.tcl
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/pdn.odb FORCE
-	$(call stamp,$< flow/top_place.tcl flow/scan.tcl flow/asap7.tcl $(TOP_SDC) $(TOP_PARTITION_LIB))
+	$(call stamp,$< flow/top_place.tcl flow/top_limits.tcl flow/scan.tcl flow/asap7.tcl $(TOP_SDC) $(TOP_PARTITION_LIB))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/place.log flow/top_place.tcl
 
 # the tree and setup at SS, then hold at FF, one corner a session
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb FORCE
-	$(call stamp,$< flow/top_cts.tcl flow/top_hold.tcl flow/asap7.tcl $(TOP_SDC) $(TOP_VIEWS))
+	$(call stamp,$< flow/top_cts.tcl flow/top_hold.tcl flow/top_limits.tcl flow/asap7.tcl $(TOP_SDC) $(TOP_VIEWS))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/cts.log flow/top_cts.tcl
@@ -62,12 +75,16 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	    HOLD_REPORTS=$(TOP_DIR)/cts_reports $(OPENROAD) -log $(TOP_DIR)/cts_hold.log flow/top_hold.tcl
 
 $(TOP_DIR)/groute.stamp: $(TOP_DIR)/cts.odb FORCE
-	$(call stamp,$< flow/top_groute.tcl flow/top_hold.tcl flow/top_layers.tcl flow/asap7.tcl $(TOP_SDC) $(TOP_VIEWS))
+	$(call stamp,$< flow/top_groute.tcl flow/top_hold.tcl flow/top_limits.tcl flow/top_layers.tcl \
+	    flow/top_check.tcl flow/asap7.tcl $(TOP_SDC) constraints/$(TOP)_func.sdc \
+	    $(TOP_VIEWS))
 
+# setup at SS, then hold at FF, then each corner and mode judged alone (report only)
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.stamp
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/groute.log flow/top_groute.tcl
 	$(TOP_ENV) HOLD_STAGE=groute HOLD_INPUT=$(TOP_DIR)/groute_ss.odb HOLD_OUTPUT=$@ \
 	    HOLD_REPORTS=$(TOP_DIR)/groute_reports $(OPENROAD) -log $(TOP_DIR)/groute_hold.log flow/top_hold.tcl
+	$(call top_check,$@,$(TOP_DIR)/groute_reports)
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/groute.odb FORCE
 	$(call stamp,$< flow/top_route.tcl flow/asap7.tcl)
@@ -75,11 +92,23 @@ $(TOP_DIR)/route.stamp: $(TOP_DIR)/groute.odb FORCE
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/route.log flow/top_route.tcl
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb FORCE
+# timing ECO on the routed database, setup and hold at SS, then hold at FF
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
+	$(call stamp,$< flow/top_eco.tcl flow/top_limits.tcl flow/top_layers.tcl flow/top_check.tcl flow/asap7.tcl \
+	    $(TOP_SDC) $(TOP_VIEWS))
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
+	$(TOP_ENV) CORNER=SS ECO_INPUT=$(TOP_DIR)/route.odb ECO_OUTPUT=$(TOP_DIR)/eco_ss.odb \
+	    $(OPENROAD) -log $(TOP_DIR)/eco_ss.log flow/top_eco.tcl
+	$(TOP_ENV) CORNER=FF PARTITION_LIB=$(TOP_PARTITION_LIB_FAST) ECO_INPUT=$(TOP_DIR)/eco_ss.odb ECO_OUTPUT=$@ \
+	    $(OPENROAD) -log $(TOP_DIR)/eco_ff.log flow/top_eco.tcl
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/eco.odb FORCE
 	$(call stamp,$< flow/top_final.tcl flow/asap7.tcl $(TOP_SDC) $(TOP_VIEWS))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/final.log flow/top_final.tcl
+	$(call top_check,$@,$(TOP_DIR)/final_reports,$(TOP_DIR)/final.spef)
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
 

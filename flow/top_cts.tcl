@@ -258,6 +258,7 @@ puts [format "top cts: %d early leaves delayed" $leaf_index]
 # mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc constraints/spmv_top.sdc
+source flow/top_limits.tcl
 detailed_placement
 estimate_parasitics -placement
 set reports $out/cts_reports

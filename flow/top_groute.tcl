@@ -8,6 +8,7 @@ read_timing_libraries {RVT LVT SLVT} SS
 read_liberty $::env(PARTITION_LIB)
 set ::clock_tree_built 1
 read_sdc constraints/spmv_top.sdc
+source flow/top_limits.tcl
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set lvt_cells [get_lib_cells *_ASAP7_75t_L]
@@ -26,7 +27,7 @@ report_worst_slack -min -digits 1 >> $reports/slack_before_repair.txt
 
 # repair on routed estimates
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $max_wire_length
 unset_dont_use $lvt_cells
 unset_dont_use $slvt_cells
 set_dont_use $dont_use

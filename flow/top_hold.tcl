@@ -8,6 +8,7 @@ read_timing_libraries {RVT LVT SLVT} FF
 read_liberty $::env(PARTITION_LIB_FAST)
 set ::clock_tree_built 1
 read_sdc constraints/spmv_top.sdc
+source flow/top_limits.tcl
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use

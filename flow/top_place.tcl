@@ -7,6 +7,7 @@ read_db $out/pdn.odb
 read_timing_libraries {RVT LVT SLVT} SS
 read_liberty $::env(PARTITION_LIB)
 read_sdc constraints/spmv_top.sdc
+source flow/top_limits.tcl
 
 source $platform/setRC.tcl
 set_dont_use $dont_use
@@ -42,7 +43,7 @@ set displacement {500 400}
 
 # repair
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement -max_displacement $displacement
 unset_dont_use $lvt_cells
 unset_dont_use $slvt_cells
@@ -50,7 +51,7 @@ set_dont_use $dont_use
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement -max_displacement $displacement
 check_placement -verbose
 

@@ -190,3 +190,60 @@ Detailed routing was started on that database. Its first iteration took 47 minut
 left 18,995 violations, and the second was at 90% with 4,751 violations about an hour
 later, when this record was written. Fill, extraction, the GDS and the top's sign-off run
 had not been reached.
+
+Second build on the final views
+-------------------------------
+
+The slow corner's worst path at global route was read again on the database that the
+fast hold session had written, one corner and one mode a session as sign-off reads them.
+The scan input ``scan_in[61]`` on the west edge drove ``u_part7/scan_in[5]`` at the east
+end through 500 um of unbuffered wire:
+
+.. code-block:: text
+
+   1   96.2   20.3   27.6 1193.4 ^ input1242/Y (BUFx16f_ASAP7_75t_SL)
+            2157.0  716.3 1909.7 ^ u_part7/scan_in[5] (spmv_partition)
+                           -277.3   slack (VIOLATED)
+
+The partition's timing model gives its input pins no slew limit, so neither repair saw a
+violation on that net. The slow session had left it at -65.0 ps, and the fast session,
+which routes again from the same settings and sees no setup at SS, gave it a longer route.
+The flow now holds every pin of the top to the cells' 320 ps and has ``repair_design``
+buffer wires over 150 um (``flow/top_limits.tcl``, read after the SDC at placement, the
+tree and global route).
+
+A last repair with both corners loaded at global route was tried in place of the fast
+session, so that hold buffers would respect setup at SS. With both corners loaded, the
+register file's ``aclk`` paths read -185 ps of setup and -419 ps of hold at SS, because the
+divided clock's latency mixes the corners, and the incremental route then stopped with
+``GRT-0229`` (an edge usage of 65,535). The stage keeps one corner a session, and each
+corner and mode is now judged alone after the repairs (``flow/top_check.tcl``). Shift is
+judged there by the flow's own SDC, since OpenSTA passes no edge through an ICG whose test
+enable is held at 1 and reads the shift mode's gated registers with no tree ahead of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - hold at FF (ps)
+   * - clock tree
+     - -34.5 (TNS -141.0)
+     - -6.2
+     - +4.7
+   * - global route, before repair
+     - -112.0 (TNS -4,796)
+     - -50.5
+     -
+   * - global route, after both sessions, func
+     - -42.6 (TNS -190.6)
+     - -24.9 (TNS -400.3)
+     - -3.5
+   * - the same, flow SDC
+     - -42.6 (TNS -194.1)
+     - -24.9
+     - -3.5
+
+Global route had no overflow (711,336 um). Detailed routing was started on this database
+with eight threads.
