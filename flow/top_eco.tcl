@@ -26,6 +26,10 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
+# The extraction reaches timing only through a SPEF read back.
+write_spef $out/eco_before.spef
+read_spef $out/eco_before.spef
+
 set reports $out/eco_reports
 file mkdir $reports
 set handle [open $reports/slack_before_[string tolower $corner].txt w]
