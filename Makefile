@@ -189,7 +189,7 @@ signoff: signoff-partition signoff-top
 	$(MAKE) own-checks
 
 # layout pictures for the documents, drawn from the final databases by unit
-.PHONY: pictures
+.PHONY: pictures congestion-picture
 
 pictures: $(PART_DIR)/final.odb
 	mkdir -p build/pictures
@@ -199,3 +199,9 @@ pictures: $(PART_DIR)/final.odb
 	    ODB=$(TOP_DIR)/final.odb BOXES=build/pictures/$(TOP)_final.boxes $(OPENROAD) scripts/placement_boxes.tcl && \
 	    python3 scripts/layout_picture.py build/pictures/$(TOP)_final.boxes doc/pictures/$(TOP)_final.png 900; \
 	fi
+
+# track use of the top's global route, from its guides
+congestion-picture: $(TOP_DIR)/groute.odb
+	mkdir -p build/pictures
+	ODB=$(TOP_DIR)/groute.odb SHAPES=build/pictures/$(TOP).guides $(OPENROAD) scripts/routing_shapes.tcl
+	python3 scripts/congestion_picture.py build/pictures/$(TOP).guides doc/pictures/$(TOP)_congestion.png 2.0
