@@ -247,3 +247,88 @@ enable is held at 1 and reads the shift mode's gated registers with no tree ahea
 
 Global route had no overflow (711,336 um). Detailed routing was started on this database
 with eight threads.
+
+Detailed route, fill and GDS
+----------------------------
+
+``make top-route top-final`` ran at eight threads on that global route. The router's
+check for signal wires above M7 read ``dbWire getShapes``, which Tcl does not offer, and
+would have stopped the stage after routing without writing ``route.odb``; the first
+attempt was stopped 22 minutes in, and the check now decodes each wire for its layers.
+The second attempt routed clean after five optimization passes and 21 passes on stubborn
+tiles:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 19049.     (first pass)
+   [INFO DRT-0199]   Number of violations = 4438.
+   [INFO DRT-0199]   Number of violations = 3195.
+   [INFO DRT-0199]   Number of violations = 192.
+   [INFO DRT-0199]   Number of violations = 39.
+   [INFO DRT-0199]   Number of violations = 0.       (21st stubborn-tile pass)
+   elapsed time = 03:03:39
+   top route: 0 violations, 0 signal nets above M7
+
+Wire length is 644,769 um. Fill, extraction, the netlist and the GDS (169 cells, the eight
+partitions merged from their own GDS) followed in five minutes. Judged on the extracted
+SPEF one corner and one mode a session (``flow/top_check.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - setup at FF (ps)
+     - hold at FF (ps)
+   * - func
+     - -82.2 (TNS -710.4)
+     - -21.3 (TNS -168.1)
+     - +215.8
+     - -16.7 (TNS -353.5)
+   * - flow (scan enable free)
+     - -82.2 (TNS -710.4)
+     - -21.3
+     - +215.8
+     - -16.7 (TNS -416.5)
+
+Setup lost 40 ps from global route. The worst endpoints at SS are the vector unit's
+``element_data`` registers, which lie in the hot spot of the congestion map, and the drain
+slices' clock-gate enables behind ``res_ready``:
+
+.. code-block:: text
+
+   element_data[0]$_DFF_P_/D                        1773.4 1855.6  -82.2 (VIOLATED)
+   element_data[13]$_DFF_P_/D                       1774.0 1814.9  -40.9 (VIOLATED)
+   u_port6.u_drain_slice.u_skid_gate.u_icg/ENA      1573.6 1611.0  -37.4 (VIOLATED)
+   res_valid[2] (output)                            1365.7 1396.1  -30.4 (VIOLATED)
+   u_vec_unit.entry[2].u_entry_gate.u_icg/ENA       1553.5 1576.6  -23.1 (VIOLATED)
+
+Hold misses lie on the stream slices and the result merge:
+
+.. code-block:: text
+
+   u_result_merge.lanes[3].valid$_SDFFE_PN0P_/D     583.4  566.8  -16.7 (VIOLATED)   FF
+   u_vec_unit.entry[2].beat[22]$_DFF_P_/D            452.2  436.3  -15.9 (VIOLATED)   FF
+   u_port0.u_mat_slice.skid_data[12]$_DFF_P_/D       422.0  407.9  -14.1 (VIOLATED)   FF
+
+The stage's own report, which loads both corners in one session, reads -396 ps of hold at
+SS and -401 ps at FF. Those come from the divided clock's latency mixing the corners, and
+the per-corner figures above are the ones to read.
+
+A timing ECO on the routed database was written as a stage of its own and tried first on
+the partition, where it had to add one buffer to one net. After ``global_route
+-start_incremental`` on the database read from disk, the detailed router's first pass
+reported over a million violations and the run stopped with a segmentation fault, so the
+stage was taken out of the chain, and the misses above stand.
+
+.. figure:: ../doc/pictures/spmv_top_final.png
+
+   The routed top (``make pictures``): the eight partitions (light blue), the vector unit
+   (orange) at the spine's centre, the register file and TAP at the west end.
+
+.. figure:: ../doc/pictures/spmv_top_congestion.png
+
+   Track use of the top's global route (``make congestion-picture``), the busiest of M2 to
+   M7 in each 2 um bin: white is free, red is full, black is over. The vector unit at the
+   spine's centre reaches 120% on M2 in the guides' count; 60 of 30,250 bins are over.
