@@ -20,12 +20,18 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair on routed estimates
-global_route -start_incremental
+# The incremental router stopped in the first setup move with GRT-0228 (an edge
+# usage of 65,535), so the repair works on the first route's estimates and the
+# whole block is routed again after it.
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+
+# A hold buffer on the scan enable drove 94 pins at 306 ps here and 350 ps once
+# extracted, so slews are repaired again after hold, with a 20% margin.
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
+global_route -congestion_iterations 30 -congestion_report_file $out/grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 
 # antennas

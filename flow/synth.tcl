@@ -28,6 +28,13 @@ read_slang -D SYNTHESIS --ignore-assertions --top $design \
 setattr -unset init
 hierarchy -check -top $design
 
+# memories to flops, word by word
+# The synth script's memory_share would fold each bank queue's eight 40-bit slots
+# into two 160-bit rows, and the flops would take the rows' names (entry[1][0]
+# would hold slot 4), which pair the wrong registers with the RTL.
+yosys proc
+memory -nowiden
+
 # The generic abc pass and the kit's adder map are left out, so that abc maps the
 # whole datapath against the SS liberty in one pass.
 synth -flatten -top $design -noabc -extra-map +/choices/kogge-stone.v
