@@ -194,11 +194,52 @@ Runs
      - not run
      - 714,701 um of wire
      - top-route
+   * - top-route-2
+     - top
+     - global route
+     - -42.6
+     - -190.6
+     - -24.9 (SS), -3.5 (FF)
+     - 0
+     - not run
+     - 711,336 um of wire
+     - top-route
+   * - top-route-2
+     - top
+     - GDS and full sign-off
+     - -82.2
+     - -710.4
+     - -26.4 (SS), -22.2 (TT)
+     - 0
+     - router 0; sign-off's rules open
+     - 644,769 um of wire
+     - top-route
+   * - partition-names-1
+     - partition
+     - GDS and full sign-off
+     - +23.2
+     - 0
+     - +1.5
+     - 0
+     - clean
+     - 4,764 cell area; slew open
+     - partition-names
+   * - partition-names-3
+     - partition
+     - SIGNOFF PASS
+     - +20.7
+     - 0
+     - +1.9
+     - 0
+     - clean
+     - 4,765 cell area
+     - partition-names
 
 Other records: ``partition-route`` (clock tree, routing and the partition's first full
 sign-off run), ``bank-count`` (cell counts and throughput at two and four banks) and
 ``function`` (bench, mutants and the faults they found). The top's clock-tree and routing
-runs are in ``top-cts`` and ``top-route``.
+runs are in ``top-cts`` and ``top-route``, and the partition's register-name fix and
+its sign-off runs in ``partition-names``.
 The top's runs 1, 2 and 4 are in the ``top-place`` record. ``signoff.csv`` is written by
 ``signoff run --record`` and holds the main figures of the last recorded sign-off run.
 

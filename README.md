@@ -9,77 +9,90 @@ the SS corner with the team's own Yosys and OpenROAD scripts, driven by make.
 
 ![spmv_partition, routed](doc/pictures/spmv_partition_final.png)
 
-The routed partition (126.0 x 84.2 um): the four SRAMs (black) along the south edge in two
+The routed partition (127.4 x 85.3 um): the four SRAMs (black) along the south edge in two
 facing pairs, the banks (blue) against their pin edges, the multipliers (orange) and the
 column stage (green) under the stream ports on the north edge. Grey cells carry no unit
 name after synthesis, and fill is not drawn.
 
-**Status: not signed off.** The partition has reached GDS and two full `signoff run`s in
-all three modes. In the second, 26 checks passed and one stays open: sign-off's comparison
-of the final netlist with the RTL (`rtl`). The top was in detailed routing on the
-partition's final views at this commit, so none of its layout, timing or deck checks has
-been judged. What is open is listed in `signoff/pending`.
+**Status: the partition is signed off; the top is not.** The partition's third full
+`signoff run`, on the layout of commit `7015570`, ended in `SIGNOFF PASS spmv_partition: 27
+passed`. The top has reached GDS and one full `signoff run` in all three modes, on the
+previous partition layout's views. Its timing, clock, routing-rule, LVS and configuration
+items are open, and it has not yet been built on the partition that passes. What is open
+is listed in `signoff/pending`.
+
+![spmv_top, routed](doc/pictures/spmv_top_final.png)
+
+The routed top (544.4 x 217.8 um core inside a 550 x 220 um die): eight partitions (light
+blue) with the north row mirrored, the vector unit (orange) at the spine's centre, and the
+register file and TAP at the west end.
 
 ## Targets and results
 
-Partition figures come from `signoff run signoff/spmv_partition.toml --record` on the
-layout built by the scripts of commit `0e3826d` (record `runs/partition-route.rst`, figures
-in `runs/signoff.csv`). The power figures come from `make power-ratio sram-enables` on the
-routed partition's netlist with the placed top, at commit `19c39eb`.
+Partition figures come from `signoff run signoff/spmv_partition.toml -j 6 --record` on the
+layout built by the scripts of commit `7015570` (record `runs/partition-names.rst`, figures
+in `runs/signoff.csv`). Top figures come from `signoff run signoff/spmv_top.toml -j 8
+--record` on the layout built by the scripts of commit `7babdde` with the previous
+partition layout (commit `0e3826d`) as its eight copies (record `runs/top-route.rst`). The
+power ratios and SRAM enable counts come from `make power-ratio sram-enables` on the final
+netlists of that top and that partition.
 
 | target | required | measured | state |
 |---|---|---|---|
 | throughput, sustained workload | 13,000 nonzeros per 1,000 cycles | 15,230 (bench run `workload`) | met |
-| core clock, partition, setup at SS | 1.111 ns, 5% OCV, 33 ps uncertainty | +6.2 ps worst slack, all modes | met |
-| hold, partition, every corner | no violation, 8 ps uncertainty | +7.7 ps at FF (func) | met |
-| partition utilization | 56% | 54.7% (cells, taps and SRAMs over the core) | met, within 3 points |
-| SLVT share | at most 32% per level | partition 2.5% | met at the partition |
-| static IR drop, partition | 0.6% of the 3% budget | 0.44% at the workload's power | met |
-| DRC and LVS, partition | clean | 0 violations, LVS passed | met |
-| scan shift, partition | every chain shifts | 8 chains of 606 and 607 flops (`make scan-shift-partition`) | met |
-| four-state reset, partition | no unknown control output | 0 unknown samples (`make xcheck-partition`) | met |
-| memory BIST | passes, fails on an injected fault | gate-level runs of the final partition netlist pass | met at the partition |
-| core clock and hold, top | as the partition | not yet from a routed top | open |
-| top I/O budgets | 440 ps in, 500 ps out, AXI4-Lite 1.1 ns | in the SDC | open until the top is routed |
-| static IR drop, top | 1.8% of the 3% budget | not yet measured | open |
-| idle standard-cell power | at most 15% of full load | 2.1% (routed partitions, placed top) | met so far, open until the top is routed |
-| partial-load power, two partitions | at most 40% of full load | 25.0% (routed partitions, placed top) | met so far, open until the top is routed |
+| core clock, partition, setup at SS | 1.111 ns, 5% OCV, 33 ps uncertainty | +20.7 ps worst slack, all modes | met |
+| hold, partition, every corner | no violation, 8 ps uncertainty | +1.9 ps | met, with little margin for flat timing |
+| core clock, top, setup at SS | as the partition | -82.2 ps (38 endpoints), output setup -32.1 ps | missed |
+| hold, top | no violation | -26.4 ps at SS, -22.2 ps at TT | missed |
+| partition utilization | 56% | 54.7% on the previous layout (`make utilization`) | met, within 3 points |
+| SLVT share | at most 32% per level | partition 3.2%, top 0.6% | met |
+| static IR drop | 0.6% partition, 1.8% top, of the 3% budget | partition passes sign-off's `ir`; the top's `ir` passes | met |
+| DRC and LVS | clean | partition 0 and passed; top LVS open (10 M2 wires missing from the GDS) | met at the partition |
+| scan shift | every chain shifts | partition 8 chains; top 72 chains on its final netlist | met |
+| four-state reset | no unknown control output | 0 unknown samples on both final netlists | met |
+| memory BIST | passes, fails on an injected fault | gate-level runs of the final netlists pass | met |
+| idle standard-cell power | at most 15% of full load | 3.3% (final netlists) | met |
+| partial-load power, two partitions | at most 40% of full load | 25.9% (final netlists) | met |
 | SRAM enables only on accessing cycles | by rule | every access has its enable, but each SRAM gets one read enable in the second cycle of a reset | missed |
-| channels between partitions | at most 10 um | 10 um in the top floorplan | met in floorplan |
-| size | 26,000 cells per partition, 15,000 of the top's own | 30,343 and 17,210 after synthesis | over the estimate, within sign-off's bar |
+| channels between partitions | at most 10 um | 9.996 um (`make channels` on the final top) | met |
+| size | 26,000 cells per partition, 15,000 of the top's own | 32,264 and 17,210 after synthesis | over the estimate, within sign-off's bar |
 
 ## What is closed and what is open
 
-Closed for the partition: clock tree, routing, GDS, abstract and timing views, and a full
-sign-off run in which lock, design, bench, coverage (100% of lines and branches), mutants
-(29 of 30, 18 of 20 in control logic), gatesim, size, equiv, structure, crossings,
-placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, slack, clocks,
-electrical, sdc, constrained and exceptions passed. The project's scan shift, four-state
-reset, utilization and Vt checks pass on the partition's final netlist and database.
+Closed for the partition: everything that sign-off judges. Its register names now survive
+synthesis word by word (`memory -nowiden`), which closed the `rtl` comparison, and its slew
+repair runs again after hold repair, which closed `electrical`. The project's scan shift,
+four-state reset and Vt checks pass on its final netlist.
+
+Closed for the top: GDS; sign-off's lock, size, design, coverage, equiv, rtl, gatesim,
+mutants, placement, macros, grid, power, IR, corners, parasitics, constrained and
+exceptions; the scan shift (72 chains), four-state reset, Vt mix, channel and power-ratio
+checks on its final netlist.
 
 Open:
-- `rtl` at the partition: sign-off's comparison of the final netlist with the RTL reports
-  549 of 4,708 registers and 32 SRAM inputs as different, with 207 registers of the RTL
-  without a partner. The gate-level bench and the equivalence check with the synthesized
-  netlist pass. The cause has not been found. Keeping flip-flop names through synthesis is
-  the first thing to try, and it needs a new layout of the partition.
+- Top timing: setup -82.2 ps and hold -26.4 ps at SS, slew over the limit on 134 pins, and
+  the port registers of `clk` spread 289 ps from their mean arrival against 55.6 ps.
+- Top routing rules and LVS: the final stage writes its database after extraction, which
+  drops the router's patches (17,591 M2 minimum-area misses), and ten M2 wires are lost in
+  the GDS stream.
+- Top configuration: the constant `res_tag` bits and unread AXI4-Lite bits need `[[allow]]`
+  entries, the TAP's BIST handshake and `trst_n` need `[[crossing]]` entries, and the TAP
+  ports' budgets need to count from tck's mean arrival.
+- The top must be built again on the partition that passes (its core grew to 126.8 x 84.8
+  um with the new synthesis).
 - One read enable per SRAM in the second cycle of a reset, before the bank queue's count
   is reset (`make sram-enables`). The fix is a change to the bank's RTL after freeze, with
   this check as its reason, and has not been made.
-- The top: detailed routing, GDS and its full sign-off run, flat timing across the
-  hierarchy, and the power, scan shift and four-state reset checks on its final netlist.
-  On the top's netlist after global routing, with the partition's final netlist, all 72
-  scan chains shift and no control output is unknown after reset.
 - The locked size limits state 52,000 cells for a partition and 30,000 for the top, twice
   the requirements' estimates; this is listed in `signoff/pending` too.
 
-CI runs on every landing (`bash .ci/run`, about 27 minutes): sign-off's lock, design, bench,
+CI runs on every landing (`bash .ci/run`, about 25 minutes): sign-off's lock, design, bench,
 mutants and coverage checks on the top, lock, design, bench and coverage on the partition,
 the partition flow through placement with `scripts/check_floorplan.tcl`, and
 `signoff run --early` on both levels.
 
 RTL freeze is declared at commit `0e3826d`. Later RTL changes need a reason from a report, a
-review or a failing test, and are listed in `runs/`.
+review or a failing test, and are listed in `runs/`. None has been made since.
 
 ## Using it
 
@@ -92,6 +105,7 @@ NumPy, and the ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 | `bash .ci/run` | the test command of every landing (`make ci`) |
 | `make part-final part-views` | the partition to GDS, netlist, SPEF, abstract and timing views |
 | `make top-final` | the top to GDS on the partition's views |
+| `make congestion-picture` | the top's track-use map from its global route |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks |
 | `make own-checks` | scan shift and four-state reset runs, flat timing, Vt mix, utilization, channels |
 | `make function` | sign-off's design, bench, coverage and mutant checks |
