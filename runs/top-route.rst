@@ -332,3 +332,27 @@ stage was taken out of the chain, and the misses above stand.
    Track use of the top's global route (``make congestion-picture``), the busiest of M2 to
    M7 in each 2 um bin: white is free, red is full, black is over. The vector unit at the
    spine's centre reaches 120% on M2 in the guides' count; 60 of 30,250 bins are over.
+
+Flat timing
+-----------
+
+``make flat-timing`` read sign-off's netlists of both levels and sign-off's SPEF of the top
+for each corner. Sign-off's run of the partition keeps no SPEF in its folder, so the
+partition's parasitics came from the flow's own extraction (``FLAT_PARTITION_SPEF``), which
+uses the same rules. Every session failed:
+
+.. code-block:: text
+
+   mode   corner result    setup     hold     into   out of     into   out of
+   func   SS     FAIL      -82.2    -26.4    -65.3     52.8    104.0     -5.6
+   func   TT     FAIL      132.1    -22.2    160.0    237.7     48.9     -2.6
+   func   FF     FAIL      218.2    -20.4    268.4    341.5     19.9    -13.4
+   shift  SS     FAIL      466.0   -577.5    591.4    466.0    114.6     14.2
+   bist   FF     FAIL      218.2    -20.4    268.4    341.5     19.9    -13.4
+
+The functional figures agree with sign-off's top run through the partition's timing model,
+apart from hold out of the partitions, which reads 13.4 ps short at FF in flat timing and
+passes through the model. The shift sessions' hold figures of -330 to -578 ps are not
+real: in shift the clock gates' test enable is held at 1, through which OpenSTA passes no
+clock edge, so the gated registers are read with no tree ahead of them. The script does
+not yet time shift on the flow's own SDC, and its shift results stand as misses.
