@@ -23,3 +23,27 @@ spmv_partition,setup_slack_ns,0.020719
 spmv_partition,synth_cells,32264
 spmv_partition,timed_endpoints,31152
 spmv_partition,wire_length_um,176954
+spmv_top,bench_bank_products_per_kcycle,1002
+spmv_top,bench_cycles,4188
+spmv_top,bench_idle_end_ns,4913
+spmv_top,bench_idle_start_ns,1580
+spmv_top,bench_link_elements_per_kcycle,1946
+spmv_top,bench_nnz_per_kcycle,15230
+spmv_top,bench_nnz_per_kcycle_to_last_beat,11757
+spmv_top,bench_partial_end_ns,4341
+spmv_top,bench_partial_start_ns,182
+spmv_top,bench_workload_end_ns,3824
+spmv_top,bench_workload_start_ns,232
+spmv_top,cell_area_um2,4857.85
+spmv_top,core_area_um2,119219
+spmv_top,die_area_um2,121000
+spmv_top,excepted_endpoints,636
+spmv_top,exceptions,14
+spmv_top,hold_slack_ns,-0.026357
+spmv_top,max_delays_ns,1.111
+spmv_top,period_ns,1.111
+spmv_top,power_mw,185.645
+spmv_top,setup_slack_ns,-0.082242
+spmv_top,synth_cells,21733
+spmv_top,timed_endpoints,43912
+spmv_top,wire_length_um,644769
