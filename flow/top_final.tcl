@@ -16,6 +16,12 @@ filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
+# hand-off
+# Written ahead of extraction, which drops the router's patches.
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
+
 # extraction
 # The platform gives M8 and M9 no resistance, and the supply mesh lies there. They
 # take the extraction rules' values, so that no later analysis stops on them.
@@ -24,11 +30,6 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
-
-# hand-off
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog $out/final.v
 
 # reports
 # The SPEF is read for each corner, since one read serves only the first.

@@ -103,5 +103,42 @@ scheme = "synchroniser"
 from = ["u_tap.*bist_done*", "u_part*.bist_done"]
 reason = "each partition's BIST done flag is synchronized alone into tck"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_part*.bist_fail"]
+to = ["u_tap.fail_seen"]
+reason = "each partition's fail flag is held once its BIST is done, and the TAP samples it only on the synchronized done flag"
+
+[[crossing]]
+scheme = "other"
+from = ["part_bist_start"]
+to = ["u_part*.bist_start"]
+reason = "the BIST request leaves the TAP on tck and passes a two-stage synchronizer inside each partition, which the partition's own crossing check judges"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n resets the TAP asynchronously, as IEEE 1149.1 requires, through set and reset flip-flops that stay off the scan chains"
+
+[[allow]]
+what = "constant_output"
+names = ["res_tag[9]", "res_tag[10]", "res_tag[21]", "res_tag[22]", "res_tag[33]", "res_tag[34]", "res_tag[45]", "res_tag[46]"]
+reason = "lane l carries only partitions l and l + 4, so the low two bits of its tag's partition field are l"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "no writable register field lies above bit 19, so the top byte lane and bits 31 to 20 are never written"
+
 [power]
 workload = "test=workload"
