@@ -35,7 +35,9 @@ in `runs/signoff.csv`). Top figures come from `signoff run signoff/spmv_top.toml
 --record` on the layout built by the scripts of commit `7babdde` with the previous
 partition layout (commit `0e3826d`) as its eight copies (record `runs/top-route.rst`). The
 power ratios and SRAM enable counts come from `make power-ratio sram-enables` on the final
-netlists of that top and that partition.
+netlists of that top and that partition. Commit `7bd2161` writes the top's final database
+ahead of extraction and adds the top's `[[allow]]` and `[[crossing]]` entries; the figures
+below predate it.
 
 | target | required | measured | state |
 |---|---|---|---|
@@ -44,8 +46,8 @@ netlists of that top and that partition.
 | hold, partition, every corner | no violation, 8 ps uncertainty | +1.9 ps | met, with little margin for flat timing |
 | core clock, top, setup at SS | as the partition | -82.2 ps (38 endpoints), output setup -32.1 ps | missed |
 | hold, top | no violation | -26.4 ps at SS, -22.2 ps at TT | missed |
-| partition utilization | 56% | 54.7% on the previous layout (`make utilization`) | met, within 3 points |
-| SLVT share | at most 32% per level | partition 3.2%, top 0.6% | met |
+| partition utilization | 56% | 55.2% (`make utilization`) | met, within 3 points |
+| SLVT share | at most 32% per level | partition 3.4%, top 0.6% (`make vt-mix`) | met |
 | static IR drop | 0.6% partition, 1.8% top, of the 3% budget | partition passes sign-off's `ir`; the top's `ir` passes | met |
 | DRC and LVS | clean | partition 0 and passed; top LVS open (10 M2 wires missing from the GDS) | met at the partition |
 | scan shift | every chain shifts | partition 8 chains; top 72 chains on its final netlist | met |
@@ -61,8 +63,9 @@ netlists of that top and that partition.
 
 Closed for the partition: everything that sign-off judges. Its register names now survive
 synthesis word by word (`memory -nowiden`), which closed the `rtl` comparison, and its slew
-repair runs again after hold repair, which closed `electrical`. The project's scan shift,
-four-state reset and Vt checks pass on its final netlist.
+repair runs again after hold repair, which closed `electrical`. The project's scan shift (8
+chains of 606 and 607 flops), four-state reset, utilization and Vt checks pass on its final
+netlist and database.
 
 Closed for the top: GDS; sign-off's lock, size, design, coverage, equiv, rtl, gatesim,
 mutants, placement, macros, grid, power, IR, corners, parasitics, constrained and
