@@ -100,7 +100,7 @@ reason = "an outside reset, asserted asynchronously and released through the clk
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.*bist_done*", "u_part*.bist_done"]
+from = ["u_part*.bist_done"]
 reason = "each partition's BIST done flag is synchronized alone into tck"
 
 [[crossing]]
