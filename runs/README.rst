@@ -214,6 +214,16 @@ Runs
      - router 0; sign-off's rules open
      - 644,769 um of wire
      - top-route
+   * - top-route-3
+     - top
+     - GDS and full sign-off
+     - -82.2
+     - -710.4
+     - -26.4 (SS), -22.2 (TT)
+     - 0
+     - clean, LVS passed
+     - 644,769 um of wire
+     - top-route
    * - partition-names-1
      - partition
      - GDS and full sign-off

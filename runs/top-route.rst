@@ -356,3 +356,27 @@ passes through the model. The shift sessions' hold figures of -330 to -578 ps ar
 real: in shift the clock gates' test enable is held at 1, through which OpenSTA passes no
 clock edge, so the gated registers are read with no tree ahead of them. The script does
 not yet time shift on the flow's own SDC, and its shift results stand as misses.
+
+Second full run
+---------------
+
+The first full sign-off run of the top (``SIGNOFF FAIL``, figures in ``signoff.csv``) found
+17,591 M2 minimum-area misses and 3,487 M3 corner-spacing misses on a route that the router
+had closed with none, and ten M2 wires of the database missing from the GDS. The final stage
+wrote its database after extraction, which drops the router's patches. It now writes the
+database, DEF and netlist ahead of extraction, as the partition's final stage does, and
+KLayout no longer reports joined short segments while streaming. The configuration gained
+``[[allow]]`` entries for the constant partition bits of ``res_tag`` and the AXI4-Lite
+responses and for the unread byte offsets and upper write-data bits, and ``[[crossing]]``
+entries for the BIST fail flags (qualified by the synchronized done flags), the BIST start
+(synchronized inside each partition) and ``trst_n``.
+
+The final stage was rerun by hand on the same routed database, with the recipe's commands,
+because make would first have rebuilt the partition with its new synthesis. In the second
+run, on commit ``7bd2161``, routing, LVS and structure passed, and crossings failed only on
+an old entry (``u_tap.*bist_done*``) that now matches nothing, which commit ``bcea644``
+removes. DRC passed as well (306,209 markers lie in 18 rules that stock blocks break too,
+which sign-off does not judge). The run ended in ``SIGNOFF FAIL spmv_top: 20 passed``, with
+crossings failing on that entry, routing, DRC and LVS failing only on their pending rows,
+which are now removed, and slack, clocks, electrical, sdc and levels open. Timing, clocks,
+slews and the TAP's port budgets are unchanged from the first run.

@@ -16,9 +16,9 @@ name after synthesis, and fill is not drawn.
 
 **Status: the partition is signed off; the top is not.** The partition's third full
 `signoff run`, on the layout of commit `7015570`, ended in `SIGNOFF PASS spmv_partition: 27
-passed`. The top has reached GDS and one full `signoff run` in all three modes, on the
-previous partition layout's views. Its timing, clock, routing-rule, LVS and configuration
-items are open, and it has not yet been built on the partition that passes. What is open
+passed`. The top has reached GDS and two full `signoff run`s in all three modes, on the
+previous partition layout's views. Its timing, clock and port-budget items are open, and it
+has not yet been built on the partition that passes. What is open
 is listed in `signoff/pending`.
 
 ![spmv_top, routed](doc/pictures/spmv_top_final.png)
@@ -31,13 +31,13 @@ register file and TAP at the west end.
 
 Partition figures come from `signoff run signoff/spmv_partition.toml -j 6 --record` on the
 layout built by the scripts of commit `7015570` (record `runs/partition-names.rst`, figures
-in `runs/signoff.csv`). Top figures come from `signoff run signoff/spmv_top.toml -j 8
---record` on the layout built by the scripts of commit `7babdde` with the previous
-partition layout (commit `0e3826d`) as its eight copies (record `runs/top-route.rst`). The
+in `runs/signoff.csv`). Top figures come from the second `signoff run
+signoff/spmv_top.toml -j 8 --record` on the layout built by the scripts of commit `7bd2161`
+with the previous partition layout (commit `0e3826d`) as its eight copies (record
+`runs/top-route.rst`). The
 power ratios and SRAM enable counts come from `make power-ratio sram-enables` on the final
-netlists of that top and that partition. Commit `7bd2161` writes the top's final database
-ahead of extraction and adds the top's `[[allow]]` and `[[crossing]]` entries; the figures
-below predate it.
+netlists of the top's first final database (commit `7babdde`), whose netlist the second
+build did not change.
 
 | target | required | measured | state |
 |---|---|---|---|
@@ -49,7 +49,7 @@ below predate it.
 | partition utilization | 56% | 55.2% (`make utilization`) | met, within 3 points |
 | SLVT share | at most 32% per level | partition 3.4%, top 0.6% (`make vt-mix`) | met |
 | static IR drop | 0.6% partition, 1.8% top, of the 3% budget | partition passes sign-off's `ir`; the top's `ir` passes | met |
-| DRC and LVS | clean | partition 0 and passed; top LVS open (10 M2 wires missing from the GDS) | met at the partition |
+| DRC and LVS | clean | 0 violations and LVS passed at both levels | met |
 | scan shift | every chain shifts | partition 8 chains; top 72 chains on its final netlist | met |
 | four-state reset | no unknown control output | 0 unknown samples on both final netlists | met |
 | memory BIST | passes, fails on an injected fault | gate-level runs of the final netlists pass | met |
@@ -67,22 +67,22 @@ repair runs again after hold repair, which closed `electrical`. The project's sc
 chains of 606 and 607 flops), four-state reset, utilization and Vt checks pass on its final
 netlist and database.
 
-Closed for the top: GDS; sign-off's lock, size, design, coverage, equiv, rtl, gatesim,
-mutants, placement, macros, grid, power, IR, corners, parasitics, constrained and
-exceptions; the scan shift (72 chains), four-state reset, Vt mix, channel and power-ratio
+Closed for the top: GDS; sign-off's lock, size, structure, design, bench, coverage, equiv,
+rtl, gatesim, mutants, placement, macros, grid, routing, LVS, DRC, power, IR, corners,
+parasitics, constrained and exceptions; the scan shift (72 chains), four-state reset, Vt mix, channel and power-ratio
 checks on its final netlist.
 
 Open:
 - Top timing: setup -82.2 ps and hold -26.4 ps at SS, slew over the limit on 134 pins, and
   the port registers of `clk` spread 289 ps from their mean arrival against 55.6 ps.
-- Top routing rules and LVS: the final stage writes its database after extraction, which
-  drops the router's patches (17,591 M2 minimum-area misses), and ten M2 wires are lost in
-  the GDS stream.
-- Top configuration: the constant `res_tag` bits and unread AXI4-Lite bits need `[[allow]]`
-  entries, the TAP's BIST handshake and `trst_n` need `[[crossing]]` entries, and the TAP
-  ports' budgets need to count from tck's mean arrival.
+- Top configuration: the TAP ports' budgets need to count from tck's mean arrival, and the
+  crossing entry that commit `bcea644` corrects has not yet been judged.
 - The top must be built again on the partition that passes (its core grew to 126.8 x 84.8
-  um with the new synthesis).
+  um with the new synthesis), which also closes sign-off's `levels` at the top.
+- Flat timing (`make flat-timing`) fails in every session: the functional figures match the
+  top's run, hold out of the partitions reads -13.4 ps at FF, and the shift sessions read
+  false hold misses because OpenSTA passes no edge through a clock gate whose test enable
+  is held at 1.
 - One read enable per SRAM in the second cycle of a reset, before the bank queue's count
   is reset (`make sram-enables`). The fix is a change to the bank's RTL after freeze, with
   this check as its reason, and has not been made.
