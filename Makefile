@@ -10,6 +10,16 @@ endif
 PYTHON_EXE ?= python3
 OPENROAD = openroad -no_init -exit -threads $(NUM_THREADS)
 
+# Layout stages run at fixed thread counts, because the placer's and the
+# routers' results depend on them: every stage of a level repeats exactly only
+# at the count it was built with. NUM_THREADS serves the checks and benches.
+PART_THREADS = 8
+TOP_THREADS = 8
+TOP_ROUTE_THREADS = 12
+PART_OPENROAD = openroad -no_init -exit -threads $(PART_THREADS)
+TOP_OPENROAD = openroad -no_init -exit -threads $(TOP_THREADS)
+TOP_ROUTE_OPENROAD = openroad -no_init -exit -threads $(TOP_ROUTE_THREADS)
+
 .DELETE_ON_ERROR:
 .PHONY: FORCE
 
@@ -63,20 +73,20 @@ $(PART_DIR)/floorplan.stamp: $(PART_DIR)/synth.v FORCE
 	$(call stamp,$< flow/floorplan.tcl flow/scan.tcl $(PART_SDC) $(PART_PINS) $(PART_KIT),$(call part_settings,floorplan scan))
 
 $(PART_DIR)/floorplan.odb: $(PART_DIR)/floorplan.stamp
-	$(PART_ENV) $(OPENROAD) -log $(PART_DIR)/floorplan.log flow/floorplan.tcl
+	$(PART_ENV) $(PART_OPENROAD) -log $(PART_DIR)/floorplan.log flow/floorplan.tcl
 
 $(PART_DIR)/pdn.stamp: $(PART_DIR)/floorplan.odb FORCE
 	$(call stamp,$< flow/pdn.tcl $(PART_KIT),$(call part_settings,floorplan power))
 
 $(PART_DIR)/pdn.odb: $(PART_DIR)/pdn.stamp
-	$(PART_ENV) $(OPENROAD) -log $(PART_DIR)/pdn.log flow/pdn.tcl
+	$(PART_ENV) $(PART_OPENROAD) -log $(PART_DIR)/pdn.log flow/pdn.tcl
 
 $(PART_DIR)/place.stamp: $(PART_DIR)/pdn.odb FORCE
 	$(call stamp,$< flow/place.tcl flow/scan.tcl $(PART_SDC) $(PART_KIT),$(call part_settings,placement scan))
 
 # a constraint that matches nothing is only a warning in OpenSTA, so the log is read for it
 $(PART_DIR)/place.odb: $(PART_DIR)/place.stamp
-	$(PART_ENV) $(OPENROAD) -log $(PART_DIR)/place.log flow/place.tcl
+	$(PART_ENV) $(PART_OPENROAD) -log $(PART_DIR)/place.log flow/place.tcl
 	@if grep -E 'STA-[0-9]+\].* not found' $(PART_DIR)/place.log; then \
 	    echo "place: a constraint matches nothing"; rm -f $@; exit 1; fi
 
@@ -84,25 +94,25 @@ $(PART_DIR)/cts.stamp: $(PART_DIR)/place.odb FORCE
 	$(call stamp,$< flow/cts.tcl $(PART_SDC) $(PART_KIT),$(call part_settings,placement clock))
 
 $(PART_DIR)/cts.odb: $(PART_DIR)/cts.stamp
-	$(PART_ENV) $(OPENROAD) -log $(PART_DIR)/cts.log flow/cts.tcl
+	$(PART_ENV) $(PART_OPENROAD) -log $(PART_DIR)/cts.log flow/cts.tcl
 
 $(PART_DIR)/grt.stamp: $(PART_DIR)/cts.odb FORCE
 	$(call stamp,$< flow/grt.tcl $(PART_SDC) $(PART_KIT),$(call part_settings,placement clock routing))
 
 $(PART_DIR)/grt.odb: $(PART_DIR)/grt.stamp
-	$(PART_ENV) $(OPENROAD) -log $(PART_DIR)/grt.log flow/grt.tcl
+	$(PART_ENV) $(PART_OPENROAD) -log $(PART_DIR)/grt.log flow/grt.tcl
 
 $(PART_DIR)/route.stamp: $(PART_DIR)/grt.odb FORCE
 	$(call stamp,$< flow/route.tcl $(PART_KIT),$(call part_settings,routing))
 
 $(PART_DIR)/route.odb: $(PART_DIR)/route.stamp
-	$(PART_ENV) $(OPENROAD) -log $(PART_DIR)/route.log flow/route.tcl
+	$(PART_ENV) $(PART_OPENROAD) -log $(PART_DIR)/route.log flow/route.tcl
 
 $(PART_DIR)/final.stamp: $(PART_DIR)/route.odb FORCE
 	$(call stamp,$< flow/final.tcl scripts/stream_gds.py $(PART_SDC) $(PART_KIT),$(call part_settings,finishing))
 
 $(PART_DIR)/final.odb: $(PART_DIR)/final.stamp
-	$(PART_ENV) $(OPENROAD) -log $(PART_DIR)/final.log flow/final.tcl
+	$(PART_ENV) $(PART_OPENROAD) -log $(PART_DIR)/final.log flow/final.tcl
 	$(PART_ENV) $(PYTHON_EXE) scripts/stream_gds.py $(PART_DIR)/final.def $(PART_DIR)/final.gds
 
 $(PART_DIR)/final.gds $(PART_DIR)/final.v: $(PART_DIR)/final.odb
@@ -121,7 +131,7 @@ $(PART_DIR)/views.stamp: $(PART_DIR)/$(PART_VIEW_STAGE).odb FORCE
 $(PART_DIR)/views.done: $(PART_DIR)/views.stamp
 	for corner in SS TT FF; do \
 	    $(PART_ENV) CORNER=$$corner VIEW_STAGE=$(PART_VIEW_STAGE) \
-	        $(OPENROAD) -log $(PART_DIR)/views_$$corner.log flow/views.tcl || exit 1; \
+	        $(PART_OPENROAD) -log $(PART_DIR)/views_$$corner.log flow/views.tcl || exit 1; \
 	done
 	touch $@
 

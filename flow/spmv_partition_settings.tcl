@@ -34,7 +34,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
-set hold_margin 12
+set hold_margin 20
 set sram_clock_buffer BUFx8_ASAP7_75t_R
 
 # routing

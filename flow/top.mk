@@ -51,19 +51,19 @@ $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v $(TOP_PARTITION_LEF) FORCE
 	$(call stamp,$< flow/top_floorplan.tcl flow/top_grid.tcl flow/scan.tcl $(TOP_PINS) flow/asap7.tcl $(TOP_PARTITION_LEF))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
-	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/floorplan.log flow/top_floorplan.tcl
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_DIR)/floorplan.log flow/top_floorplan.tcl
 
 $(TOP_DIR)/pdn.stamp: $(TOP_DIR)/floorplan.odb $(TOP_PARTITION_LIB) FORCE
 	$(call stamp,$< flow/top_pdn.tcl flow/top_grid.tcl flow/asap7.tcl $(TOP_PARTITION_LIB))
 
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.stamp
-	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/pdn.log flow/top_pdn.tcl
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_DIR)/pdn.log flow/top_pdn.tcl
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/pdn.odb FORCE
 	$(call stamp,$< flow/top_place.tcl flow/top_limits.tcl flow/top_layers.tcl flow/scan.tcl flow/asap7.tcl $(TOP_SDC) $(TOP_PARTITION_LIB))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
-	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/place.log flow/top_place.tcl
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_DIR)/place.log flow/top_place.tcl
 
 # the tree and setup at SS, then hold at FF, one corner a session
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb FORCE
@@ -72,13 +72,13 @@ $(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb FORCE
 
 # every register must keep the clock gate that it had at placement
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
-	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/cts.log flow/top_cts.tcl
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_DIR)/cts.log flow/top_cts.tcl
 	$(TOP_ENV) HOLD_STAGE=cts HOLD_INPUT=$(TOP_DIR)/cts_tree.odb HOLD_OUTPUT=$@ \
-	    HOLD_REPORTS=$(TOP_DIR)/cts_reports $(OPENROAD) -log $(TOP_DIR)/cts_hold.log flow/top_hold.tcl
+	    HOLD_REPORTS=$(TOP_DIR)/cts_reports $(TOP_OPENROAD) -log $(TOP_DIR)/cts_hold.log flow/top_hold.tcl
 	ODB=$(TOP_DIR)/place.odb MAP=$(TOP_DIR)/gates_place.map \
-	    $(OPENROAD) -log $(TOP_DIR)/gates_place.log scripts/clock_gates.tcl
+	    $(TOP_OPENROAD) -log $(TOP_DIR)/gates_place.log scripts/clock_gates.tcl
 	ODB=$@ MAP=$(TOP_DIR)/gates_cts.map REFERENCE=$(TOP_DIR)/gates_place.map \
-	    $(OPENROAD) -log $(TOP_DIR)/gates_cts.log scripts/clock_gates.tcl || { rm -f $@; exit 1; }
+	    $(TOP_OPENROAD) -log $(TOP_DIR)/gates_cts.log scripts/clock_gates.tcl || { rm -f $@; exit 1; }
 
 $(TOP_DIR)/groute.stamp: $(TOP_DIR)/cts.odb FORCE
 	$(call stamp,$< flow/top_groute.tcl flow/top_hold.tcl flow/top_limits.tcl flow/top_layers.tcl \
@@ -89,36 +89,36 @@ $(TOP_DIR)/groute.stamp: $(TOP_DIR)/cts.odb FORCE
 # corner and mode judged alone (report only)
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.stamp
 	$(TOP_ENV) GROUTE_PASS=first GROUTE_INPUT=$(TOP_DIR)/cts.odb GROUTE_OUTPUT=$(TOP_DIR)/groute_ss.odb \
-	    $(OPENROAD) -log $(TOP_DIR)/groute.log flow/top_groute.tcl
+	    $(TOP_OPENROAD) -log $(TOP_DIR)/groute.log flow/top_groute.tcl
 	$(TOP_ENV) HOLD_STAGE=groute HOLD_INPUT=$(TOP_DIR)/groute_ss.odb HOLD_OUTPUT=$(TOP_DIR)/groute_hold.odb \
-	    HOLD_REPORTS=$(TOP_DIR)/groute_reports $(OPENROAD) -log $(TOP_DIR)/groute_hold.log flow/top_hold.tcl
+	    HOLD_REPORTS=$(TOP_DIR)/groute_reports $(TOP_OPENROAD) -log $(TOP_DIR)/groute_hold.log flow/top_hold.tcl
 	$(TOP_ENV) GROUTE_PASS=last GROUTE_INPUT=$(TOP_DIR)/groute_hold.odb GROUTE_OUTPUT=$(TOP_DIR)/groute_last.odb \
-	    $(OPENROAD) -log $(TOP_DIR)/groute_last.log flow/top_groute.tcl
+	    $(TOP_OPENROAD) -log $(TOP_DIR)/groute_last.log flow/top_groute.tcl
 	$(TOP_ENV) HOLD_STAGE=groute HOLD_INPUT=$(TOP_DIR)/groute_last.odb HOLD_OUTPUT=$@ \
-	    HOLD_REPORTS=$(TOP_DIR)/groute_reports/last $(OPENROAD) -log $(TOP_DIR)/groute_hold_last.log flow/top_hold.tcl
+	    HOLD_REPORTS=$(TOP_DIR)/groute_reports/last $(TOP_OPENROAD) -log $(TOP_DIR)/groute_hold_last.log flow/top_hold.tcl
 	$(call top_check,$@,$(TOP_DIR)/groute_reports)
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/groute.odb FORCE
 	$(call stamp,$< flow/top_route.tcl flow/asap7.tcl)
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
-	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/route.log flow/top_route.tcl
+	$(TOP_ENV) $(TOP_ROUTE_OPENROAD) -log $(TOP_DIR)/route.log flow/top_route.tcl
 
 # the last setup misses, by threshold swaps on the routed database
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
 	$(call stamp,$< flow/top_eco.tcl flow/asap7.tcl $(TOP_SDC) $(TOP_PARTITION_LIB))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
-	$(TOP_ENV) ECO_PASS=extract $(OPENROAD) -log $(TOP_DIR)/eco_extract.log flow/top_eco.tcl
-	$(TOP_ENV) ECO_PASS=swap $(OPENROAD) -log $(TOP_DIR)/eco.log flow/top_eco.tcl
+	$(TOP_ENV) ECO_PASS=extract $(TOP_ROUTE_OPENROAD) -log $(TOP_DIR)/eco_extract.log flow/top_eco.tcl
+	$(TOP_ENV) ECO_PASS=swap $(TOP_ROUTE_OPENROAD) -log $(TOP_DIR)/eco.log flow/top_eco.tcl
 
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/eco.odb FORCE
 	$(call stamp,$< flow/top_final.tcl flow/top_check.tcl flow/asap7.tcl $(TOP_SDC) $(TOP_VIEWS) scripts/clock_gates.tcl)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
-	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/final.log flow/top_final.tcl
+	$(TOP_ENV) $(TOP_ROUTE_OPENROAD) -log $(TOP_DIR)/final.log flow/top_final.tcl
 	ODB=$@ MAP=$(TOP_DIR)/gates_final.map REFERENCE=$(TOP_DIR)/gates_place.map \
-	    $(OPENROAD) -log $(TOP_DIR)/gates_final.log scripts/clock_gates.tcl || { rm -f $@; exit 1; }
+	    $(TOP_ROUTE_OPENROAD) -log $(TOP_DIR)/gates_final.log scripts/clock_gates.tcl || { rm -f $@; exit 1; }
 	$(call top_check,$@,$(TOP_DIR)/final_reports,$(TOP_DIR)/final.spef)
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb

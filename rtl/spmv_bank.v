@@ -71,6 +71,11 @@ module spmv_bank #(
 
     wire read = issue && !forward;
 
+    // In the first cycle of a reset the queue and the pipeline still hold their
+    // power-up state, so the pipeline's SRAM enables are masked with the reset.
+    wire pipeline_read = rst_n && read;
+    wire pipeline_write = rst_n && sum_valid;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             issue_valid <= 1'b0;
@@ -144,8 +149,8 @@ module spmv_bank #(
     );
 
     // SRAM ports, the access port only while the pipeline is idle
-    wire [NUM_SRAM-1:0] sram_read_enable = ({NUM_SRAM{read}} & head_sram) | ({NUM_SRAM{access_read_enable}} & access_read_select);
-    wire [NUM_SRAM-1:0] sram_write_enable = ({NUM_SRAM{sum_valid}} & sum_sram) | ({NUM_SRAM{access_write_enable}} & access_write_select);
+    wire [NUM_SRAM-1:0] sram_read_enable = ({NUM_SRAM{pipeline_read}} & head_sram) | ({NUM_SRAM{access_read_enable}} & access_read_select);
+    wire [NUM_SRAM-1:0] sram_write_enable = ({NUM_SRAM{pipeline_write}} & sum_sram) | ({NUM_SRAM{access_write_enable}} & access_write_select);
     wire [6:0]          sram_read_address = access_read_enable ? access_read_address : head_word;
     wire [6:0]          sram_write_address = access_write_enable ? access_write_address : sum_local[7:1];
     wire [63:0]         sram_write_data = access_write_enable ? access_write_data : {sum, sum};

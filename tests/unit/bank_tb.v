@@ -71,6 +71,14 @@ module bank_tb;
         end
     end
 
+    // no SRAM enable from the pipeline while the reset is held; the access port is idle then
+    always @(posedge clk) begin
+        if (!rst_n && (dut.sram_read_enable !== {NUM_SRAM{1'b0}} || dut.sram_write_enable !== {NUM_SRAM{1'b0}})) begin
+            errors = errors + 1;
+            $display("ERROR cycle %0d: SRAM enable %b/%b during reset", cycles, dut.sram_read_enable, dut.sram_write_enable);
+        end
+    end
+
     // rows issued at the last three edges, kept apart from the design's own compare
     reg [LOCAL_W-1:0] issued_local [1:3];
     reg [3:1]         issued_valid;
