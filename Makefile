@@ -210,6 +210,18 @@ idle-check: $(IDLE_CHECK_DIR)/obj/bench
 	done < $(IDLE_CHECK_DIR)/runs.txt; \
 	exit $$status
 
+# the scan enable check must fail on a run with a scan_en pulse
+.PHONY: scan-en-bad-input
+scan-en-bad-input: $(IDLE_CHECK_DIR)/obj/bench
+	period=$$(python3 -c 'import json; print(json.load(open("designs/$(TOP).json"))["clocks"][0]["period_ns"])'); \
+	$< +test=idle +scan_en_pulse +period_ns=$$period +verilator+seed+1 > $(IDLE_CHECK_DIR)/scan_en_bad_input.log 2>&1; \
+	if grep -q '^BENCH FAIL' $(IDLE_CHECK_DIR)/scan_en_bad_input.log && \
+	    grep -q 'scan_en is not low' $(IDLE_CHECK_DIR)/scan_en_bad_input.log; then \
+	    echo "scan-en-bad-input: the check fails on a scan_en pulse, as it must"; \
+	else \
+	    echo "scan-en-bad-input: the check passed a scan_en pulse"; exit 1; \
+	fi
+
 # full sign-off from a clean checkout
 # Each level is built to GDS and judged whole, the partition first, because the
 # top's run reads the partition's verdict. The project's own checks follow.

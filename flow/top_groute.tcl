@@ -5,12 +5,15 @@ suppress_message STA 1212
 # slow corner alone, as in the tree stage, and hold at FF in flow/top_hold.tcl
 # The first pass starts from the tree. The last pass follows the hold repair at FF,
 # whose buffers on the scan enable broke the slew limit at SS. It repairs slew with
-# a margin, and setup without removing buffers, which would undo the hold repair.
+# a margin of 35%, because detailed wires raised a scan enable pin from 243 to 330 ps
+# against this estimate, and setup without removing buffers, which would undo the
+# hold repair.
 set pass $::env(GROUTE_PASS)
 read_db $::env(GROUTE_INPUT)
 read_timing_libraries {RVT LVT SLVT} SS
 read_liberty $::env(PARTITION_LIB)
 set ::clock_tree_built 1
+set stream_hold_margin 40
 read_sdc constraints/spmv_top.sdc
 source flow/top_limits.tcl
 source $platform/setRC.tcl
@@ -36,7 +39,7 @@ if {$pass eq "first"} {
     set design_margins {}
     set setup_moves {}
 } else {
-    set design_margins {-slew_margin 20 -cap_margin 20}
+    set design_margins {-slew_margin 35 -cap_margin 20}
     set setup_moves -skip_buffer_removal
 }
 global_route -start_incremental

@@ -7,6 +7,7 @@ read_db $::env(HOLD_INPUT)
 read_timing_libraries {RVT LVT SLVT} FF
 read_liberty $::env(PARTITION_LIB_FAST)
 set ::clock_tree_built 1
+set stream_hold_margin 40
 read_sdc constraints/spmv_top.sdc
 source flow/top_limits.tcl
 source $platform/setRC.tcl

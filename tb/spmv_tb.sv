@@ -1882,6 +1882,13 @@ module spmv_tb;
         end
     endtask
 
+    // scan enable
+    // func and bist time the scan inputs for hold only, which holds while scan_en
+    // stays low, so every functional and BIST run checks it at each clk edge.
+    always @(posedge clk)
+        if (scan_en !== 1'b0)
+            report_error("scan_en is not low outside scan shift");
+
     // main
 
     integer fault_position;
@@ -1966,6 +1973,18 @@ module spmv_tb;
         mat_random = xorshift(test_random ^ 32'h0000_1234);
         vec_random = xorshift(test_random ^ 32'h0056_7800);
         res_random = xorshift(test_random ^ 32'h9A00_00BC);
+
+        // a one-cycle scan_en pulse, the bad input of the scan enable check
+        if ($test$plusargs("scan_en_pulse"))
+            fork
+                begin
+                    repeat (20)
+                        @(negedge clk);
+                    scan_en = 1'b1;
+                    @(negedge clk);
+                    scan_en = 1'b0;
+                end
+            join_none
 
         // partitions hit by SRAM faults, each the one named or all
         fault_mask = 8'h00;
