@@ -210,6 +210,40 @@ idle-check: $(IDLE_CHECK_DIR)/obj/bench
 	done < $(IDLE_CHECK_DIR)/runs.txt; \
 	exit $$status
 
+# unit benches on the RTL
+UNIT_DIR = build/unit_benches
+UNIT_BANK_RTL = rtl/spmv_bank_queue.v rtl/spmv_fp32_add.v rtl/spmv_fp32_prefix_adder.v rtl/spmv_sram_128x64.v \
+    model/fakeregfile_128x64.v
+
+.PHONY: unit unit-bad-input
+
+$(UNIT_DIR)/stream.hex: tests/unit/gen_bank_vectors.py
+	@mkdir -p $(@D)
+	python3 tests/unit/gen_bank_vectors.py --out $(UNIT_DIR) --runs 4 > /dev/null
+
+$(UNIT_DIR)/partition_runs.hex: tests/unit/gen_partition_vectors.py
+	@mkdir -p $(@D)
+	python3 tests/unit/gen_partition_vectors.py --out $(UNIT_DIR) > /dev/null
+
+unit: $(UNIT_DIR)/stream.hex $(UNIT_DIR)/partition_runs.hex $(IDLE_CHECK_DIR)/cells.v
+	iverilog -g2012 -o $(UNIT_DIR)/bank.vvp tests/unit/bank_tb.v rtl/spmv_bank.v $(UNIT_BANK_RTL)
+	iverilog -g2012 -o $(UNIT_DIR)/partition.vvp tests/unit/partition_tb.v $(PART_RTL) model/fakeregfile_128x64.v \
+	    $(IDLE_CHECK_DIR)/cells.v
+	cd $(UNIT_DIR) && vvp -n bank.vvp > bank.log && vvp -n partition.vvp > partition.log
+	grep -q '^bank_tb PASS' $(UNIT_DIR)/bank.log && grep -q '^PASS partition_tb' $(UNIT_DIR)/partition.log
+	@echo "unit: bank_tb and partition_tb passed"
+
+# the bank as frozen, which drove a read enable in reset, must fail bank_tb
+UNIT_FROZEN_COMMIT = 0e3826d
+
+unit-bad-input: $(UNIT_DIR)/stream.hex
+	git show $(UNIT_FROZEN_COMMIT):rtl/spmv_bank.v > $(UNIT_DIR)/frozen_bank.v
+	iverilog -g2012 -o $(UNIT_DIR)/frozen_bank.vvp tests/unit/bank_tb.v $(UNIT_DIR)/frozen_bank.v $(UNIT_BANK_RTL)
+	cd $(UNIT_DIR) && vvp -n frozen_bank.vvp > frozen_bank.log
+	@if grep -q 'during reset' $(UNIT_DIR)/frozen_bank.log && grep -q '^bank_tb FAIL' $(UNIT_DIR)/frozen_bank.log; then \
+	    echo "unit-bad-input: bank_tb fails on the frozen bank's enable in reset, as it must"; \
+	else echo "unit-bad-input: bank_tb passed the frozen bank"; exit 1; fi
+
 # the scan enable check must fail on a run with a scan_en pulse
 .PHONY: scan-en-bad-input
 scan-en-bad-input: $(IDLE_CHECK_DIR)/obj/bench
@@ -223,31 +257,58 @@ scan-en-bad-input: $(IDLE_CHECK_DIR)/obj/bench
 	fi
 
 # full sign-off from a clean checkout
-# Each level is built to GDS and judged whole, the partition first, because the
-# top's run reads the partition's verdict. The project's own checks follow.
-.PHONY: signoff signoff-partition signoff-top
+# The partition's sign-off runs beside the top's layout, and the layout checks
+# beside the top's sign-off. Flat timing reads both sign-off runs' netlists and
+# parasitics, so it comes last. Every verdict is kept in build/signoff_run, so that
+# one miss stops nothing else, and the run fails at the end on any miss.
+SIGNOFF_OUT = build/signoff_run
+SIGNOFF_PART_JOBS = 4
+SIGNOFF_TOP_JOBS = 8
+LAYOUT_CHECKS = scan-shift-partition scan-shift-top xcheck-partition xcheck-top vt-mix utilization \
+                channels power-ratio sram-enables idle-check
+OWN_CHECKS = $(LAYOUT_CHECKS) flat-timing
 
-signoff-partition: kit-views $(PART_DIR)/final.odb $(PART_VIEWS)
-	signoff run signoff/spmv_partition.toml -j $(SIGNOFF_JOBS)
+.PHONY: signoff signoff-partition signoff-top signoff-all own-checks
 
-signoff-top: kit-views $(TOP_DIR)/final.gds
-	signoff run signoff/spmv_top.toml -j $(SIGNOFF_JOBS)
+signoff-partition: $(SIGNOFF_OUT)/partition.status
+signoff-top: $(SIGNOFF_OUT)/top.status
 
-# The project's own checks, each of which fails make on a miss. Flat timing reads
-# the netlists and parasitics of both sign-off runs.
-OWN_CHECKS = scan-shift-partition scan-shift-top xcheck-partition xcheck-top \
-             flat-timing vt-mix utilization channels power-ratio sram-enables idle-check
+$(SIGNOFF_OUT)/partition.status: kit-views $(PART_DIR)/final.odb $(PART_VIEWS) FORCE
+	@mkdir -p $(@D)
+	signoff run signoff/$(PART).toml -j $(SIGNOFF_PART_JOBS) > $(SIGNOFF_OUT)/partition.log 2>&1; \
+	echo "$$? $$(tail -1 $(SIGNOFF_OUT)/partition.log)" > $@; cat $@
 
-.PHONY: own-checks
+$(SIGNOFF_OUT)/top.status: kit-views $(TOP_DIR)/final.gds $(SIGNOFF_OUT)/partition.status FORCE
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_TOP_JOBS) > $(SIGNOFF_OUT)/top.log 2>&1; \
+	echo "$$? $$(tail -1 $(SIGNOFF_OUT)/top.log)" > $@; cat $@
+
+# the checks share the power benches' activity, so they run one after another
+$(SIGNOFF_OUT)/layout.status: $(PART_DIR)/final.odb $(PART_VIEWS) $(TOP_DIR)/final.gds FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	for check in $(LAYOUT_CHECKS); do \
+	    $(MAKE) $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; echo "$$? $$check" >> $@; \
+	done; cat $@
+
+$(SIGNOFF_OUT)/flat.status: $(SIGNOFF_OUT)/top.status FORCE
+	$(MAKE) -j 3 flat-timing FLAT_THREADS=1 > $(SIGNOFF_OUT)/flat-timing.log 2>&1; echo "$$? flat-timing" > $@; cat $@
+
+signoff-all: $(SIGNOFF_OUT)/top.status $(SIGNOFF_OUT)/layout.status $(SIGNOFF_OUT)/flat.status
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@start=$$(date +%s); $(MAKE) -j 3 signoff-all; status=$$?; \
+	minutes=$$(( ($$(date +%s) - start) / 60 )); \
+	{ echo "make signoff: $$minutes min, make exit $$status"; cat $(SIGNOFF_OUT)/*.status; } | tee $(SIGNOFF_OUT)/summary.txt; \
+	test $$status -eq 0 && ! grep -qv '^0 ' $(SIGNOFF_OUT)/*.status
+
+# the project's own checks alone, on layouts that are already built
 own-checks:
 	status=0; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || { echo "own-checks: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
-
-signoff: signoff-partition signoff-top
-	$(MAKE) own-checks
 
 # layout pictures for the documents, drawn from the final databases by unit
 .PHONY: pictures congestion-picture

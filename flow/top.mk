@@ -9,18 +9,20 @@ TOP_PARTITION_LIB_TYPICAL ?= $(PART_DIR)/$(PART)_tt.lib
 TOP_PARTITION_GDS ?= $(PART_DIR)/final.gds
 TOP_SDC = constraints/$(TOP).sdc
 TOP_PINS = flow/$(TOP).pins
-TOP_VIEWS = $(TOP_PARTITION_LIB) $(TOP_PARTITION_LIB_FAST)
+TOP_VIEWS = $(TOP_PARTITION_LIB) $(TOP_PARTITION_LIB_TYPICAL) $(TOP_PARTITION_LIB_FAST)
 TOP_ENV = TOP_OUT=$(TOP_DIR) PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_LIB=$(TOP_PARTITION_LIB) \
     PARTITION_LIB_FAST=$(TOP_PARTITION_LIB_FAST)
 
-# top_check(database, reports[, spef]): func and the flow's SDC at SS and FF, four sessions
-# side by side at two threads each
+# top_check(database, reports[, spef]): func at SS, TT and FF and the flow's SDC at SS
+# and FF, five sessions side by side at two threads each
 define top_check
-	status=0; pids=; for corner in SS FF; do for mode in func flow; do \
-	    lib=$(TOP_PARTITION_LIB); if [ $$corner = FF ]; then lib=$(TOP_PARTITION_LIB_FAST); fi; \
+	status=0; pids=; for session in func:SS func:TT func:FF flow:SS flow:FF; do \
+	    mode=$${session%:*}; corner=$${session#*:}; lib=$(TOP_PARTITION_LIB); \
+	    if [ $$corner = FF ]; then lib=$(TOP_PARTITION_LIB_FAST); fi; \
+	    if [ $$corner = TT ]; then lib=$(TOP_PARTITION_LIB_TYPICAL); fi; \
 	    CORNER=$$corner MODE=$$mode CHECK_DB=$(1) CHECK_REPORTS=$(2) PARTITION_LIB=$$lib \
 	    $(if $(3),CHECK_SPEF=$(3)) openroad -threads 2 -exit -no_init -log $(2)/check_$${mode}_$$corner.log \
-	    flow/top_check.tcl & pids="$$pids $$!"; done; done; \
+	    flow/top_check.tcl & pids="$$pids $$!"; done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	cat $(2)/check_*_*.txt | grep ' wns '; exit $$status
 endef
