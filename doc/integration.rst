@@ -1,128 +1,570 @@
 Essequibo-SPMV integration notes
 ================================
 
-Essequibo-SPMV is delivered as a hard block, ``spmv_top``, of about 550 by
-220 um in ASAP7. It is placed four times beside each HBM3 stack, with its
-south edge toward the HBM controllers, and holds eight copies of one hardened
-partition. Its ports, formats and registers are given in the Essequibo-SPMV
-interface.
+Essequibo-SPMV is delivered as one hard block, ``spmv_top``, in ASAP7. The
+solver chip carries sixteen copies, four beside each HBM3 stack, each with its
+south edge toward the HBM controllers. The block holds eight copies of the
+hardened partition ``spmv_partition`` in two rows about an east-west spine,
+which carries the top's own logic. It is instantiated with no parameters. Its
+ports, formats and registers are given in the Essequibo-SPMV interface.
 
-Instantiation
--------------
+Unless stated otherwise, the figures below come from the top's fourth sign-off
+run (run E, layout of commit ``13f5588``, run record Top on the passing
+partition) and from the project's own checks on that layout's final netlists.
+The release run replaces them where it differs.
 
-The block is instantiated as ``spmv_top`` with no parameters. The matrix
-streams sit on the south edge under each partition column and the vector and
-result streams and ``clk`` and ``rst_n`` at the south centre, all on M7.
-AXI4-Lite, ``sts_irq``, the TAP and the scan ports sit on the west edge on M4.
-The top routes M2 to M7 and leaves M8 and M9 to the supply mesh.
 
-Every stream port is registered once inside the block. The block's budgets assume that a stream input arrives 0.44 ns after ``clk`` and
-that a result output is sampled 0.5 ns before the next ``clk`` edge, counted
-from the mean clock arrival at the port registers.
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - die
+     - 550 x 220 um, 121,000 um2, origin at the south-west corner
+   * - core
+     - inset 1.08 um on every side, 547.83 x 217.62 um
+   * - partitions
+     - 127.386 x 85.32 um each, south row ``u_part0`` to ``u_part3`` at ``R0``, north row ``u_part4`` to ``u_part7`` at ``MX``
+   * - partition columns
+     - x = 5.28, 142.66, 280.03 and 417.41 um, channels of 9.99 um
+   * - spine
+     - y = 90 to 130 um, the only rows of standard cells
+
+Every signal pin sits on the south or the west edge. South pins are on M7
+(0.032 x 0.4 um) and west pins on M4 (0.4 x 0.024 um). The north and east
+edges carry no pins. Each group below is spread evenly over the free tracks of
+its span, and south pins keep off the M7 supply straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - edge
+     - span (um)
+     - pins
+     - contents, in order from the corner
+   * - south
+     - x = 12 to 130
+     - 260
+     - ``mat_valid[0]``, ``mat_ready[0]``, ``mat_data[127:0]``, then the same for partition 4
+   * - south
+     - x = 146 to 206
+     - 260
+     - the matrix streams of partitions 1 and 5
+   * - south
+     - x = 210 to 340
+     - 569
+     - result lanes 0 and 1, ``res_ready``, ``vec_valid``, ``vec_ready``, ``vec_data[127:0]``, ``clk`` (x = 275.152), ``rst_n``, ``vec_data[255:128]``, result lanes 2 and 3
+   * - south
+     - x = 344 to 404
+     - 260
+     - the matrix streams of partitions 2 and 6
+   * - south
+     - x = 420 to 538
+     - 260
+     - the matrix streams of partitions 3 and 7
+   * - west
+     - y = 80 to 98
+     - 74
+     - ``test_mode``, ``scan_en``, ``scan_in[71:0]``
+   * - west
+     - y = 99 to 121
+     - 113
+     - ``trst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``s_axil_aclk`` (y = 99.996), the AXI4-Lite channels, ``sts_irq``
+   * - west
+     - y = 122 to 140
+     - 72
+     - ``scan_out[71:0]``
+
+The exact order of every pin is the pin-order file listed under Views. The
+matrix streams of ``u_part{l}`` and ``u_part{l+4}`` enter under column ``l``.
+
+The block may be placed at ``R0`` or ``MY`` with no change to its supply, and
+at ``MX`` or ``R180`` only with the bump polarity swapped (section Supply and
+bumps).
+
+
+Layers
+------
+
+The block uses every routing layer of the kit, so the chip routes nothing over
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - layer
+     - use inside the block
+   * - M1 to M6
+     - In the spine, cell pins, M1 and M2 followpin rails, M5 and M6 supply straps and signal wiring from M2 up. The partitions block M1 to M6 over their whole outline.
+   * - M7
+     - north-south signals, among them every stream bit over the south row, the south pins, and supply straps of 0.544 um at a pitch of 5.4 um (VDD and VSS alternating every 2.7 um) over the whole die
+   * - M8
+     - east-west supply mesh of 1.6 um straps, one VDD and one VSS strap in every 6.25 um, and no signal wire
+   * - M9
+     - north-south supply mesh as on M8, whose straps are the block's supply pins
+
+The block's own abstract, with its blockages on M1 to M9, is (release run).
+
+
+Supply and bumps
+----------------
+
+The block has one supply, VDD, and its ground, VSS. Its supply pins are the M9
+straps of the mesh, 84 for VDD and 85 for VSS, each 1.6 um wide and running
+the height of the core. The mesh is designed to be fed by bumps directly above
+it, on a 50 um grid of 11 columns and 4 rows with VDD and VSS alternating. The
+first site is at (25, 35) um from the block's south-west corner, and a site in
+column ``c`` and row ``r`` is VDD when ``c + r`` is even.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - row y (um)
+     - VDD at x (um)
+     - VSS at x (um)
+   * - 35 and 135
+     - 25, 125, 225, 325, 425, 525
+     - 75, 175, 275, 375, 475
+   * - 85 and 185
+     - 75, 175, 275, 375, 475
+     - 25, 125, 225, 325, 425, 525
+
+That is 22 sites a rail. Each site was modelled as a 16 um pad, under which two
+or three M9 straps of its own rail pass. With 11 columns, a mirror about the
+north-south axis (``MY``) maps every site onto one of the same rail, while a
+mirror about the east-west axis (``MX``) or ``R180`` swaps the two rails. The
+die is 11 pitches wide and 4.4 high, so a copy abutted on the east continues
+the 50 um grid but meets the same rail at the joint (x = 525 and 575 in row
+35), and a copy abutted on the north lies 20 um off the grid of the one below.
+
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 10 25 45
+   :widths: 16 8 22 54
 
    * - clock
      - dir
      - frequency
-     - note
+     - use
    * - ``clk``
      - in
-     - 900 MHz, 100 MHz in scan shift
-     - enters at the south centre and feeds the balanced trunk along the spine
+     - 900 MHz in ``func`` and ``bist``, 100 MHz in ``shift``
+     - the core, the streams and the scan chains
    * - ``s_axil_aclk``
      - out
-     - 450 MHz
-     - divided from ``clk`` inside the block and phase-aligned with its register file
+     - 450 MHz, and ``clk`` itself in ``shift``
+     - the AXI4-Lite master
    * - ``tck``
      - in
-     - 50 MHz
-     - asynchronous to ``clk``
+     - 50 MHz, asynchronous to ``clk``
+     - the TAP
 
-The AXI4-Lite master, and any interconnect slice in front of the block, must
-run on ``s_axil_aclk``. The port budgets of 1.1 ns count from that pin, and a
-master that divides ``clk`` by itself may end up in the opposite phase. No
-clock-domain crossing is needed on the master's side. ``s_axil_aclk`` keeps
-running through ``rst_n``, and one of its periods at reset release may be one
-``clk`` cycle longer, never shorter.
+``clk`` enters at the centre of the south edge and drives the block's own
+balanced tree to the partitions and the spine's registers. The port budgets
+below count from the mean arrival of ``clk`` at the port registers. A chip
+register on a stream path must be clocked at that arrival, or the difference
+comes out of the budget.
+The sign-off timing assumed a setup uncertainty of 33 ps and a hold
+uncertainty of 8 ps on every clock, with 5% OCV on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - arrival after the pin (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean at the port registers
+     - 737.7
+     - 518.9
+     - 395.8
+   * - ``clk``, farthest port register from the mean
+     - 49.2
+     - 28.2
+     - 29.4
+   * - ``aclk``, mean at the AXI4-Lite registers
+     - 825.4
+     - 578.9
+     - 441.0
+   * - ``tck``, mean at the TAP registers
+     - 208.3
+     - 149.6
+     - 116.8
+
+These are sign-off's clocks figures for run E. The port registers of ``clk``
+must lie within 55.6 ps (5% of the period) of their mean, and the figures at
+the release are (release run).
+
+``s_axil_aclk`` is ``clk`` divided by two inside the block, through a second
+clock gate on the same enable as the register file's ``aclk`` and beside it,
+and is driven out on the west edge. The AXI4-Lite master, and any register
+slice in front of the block, must be clocked from this pin. Its budgets of
+1.1 ns count from ``s_axil_aclk`` at the pin, and a master that divides
+``clk`` itself may run in the opposite phase. No clock-domain crossing is
+needed on the master's side. The pin's arrival after ``clk`` at its own pin is
+given below, from run E's sign-off timing in ``bist``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ``s_axil_aclk`` at its pin (ps)
+     - SS
+     - TT
+     - FF
+   * - late
+     - 880.7
+     - 613.1
+     - 461.8
+   * - early
+     - (release run)
+     - 536.0
+     - 404.8
+
+``s_axil_aclk`` keeps running at 450 MHz through ``rst_n``. At the release one
+of its periods may be one ``clk`` cycle longer, and none is ever shorter. The
+divider has no reset, so in four-state simulation ``s_axil_aclk`` is unknown
+until shortly after the synchronized release.
+
+
+Port budgets
+------------
+
+The chip must meet these budgets at the block's pins. A maximum input delay
+is the latest arrival after the reference edge, and a maximum output delay is
+the time that the chip needs after the block's pin before the next reference
+edge. Every minimum is 0. Every input is assumed to be driven by a
+``BUFx4_ASAP7_75t_R`` and every output to see 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - ports
+     - in (max)
+     - out (max)
+     - reference
+   * - ``mat_valid``, ``mat_data``, ``vec_valid``, ``vec_data``, ``res_ready``
+     - 440 ps
+     -
+     - mean ``clk`` arrival at the port registers
+   * - ``mat_ready``, ``vec_ready``, ``res_valid``, ``res_data``, ``res_tag``
+     -
+     - 500 ps
+     - as above
+   * - AXI4-Lite inputs
+     - 1.1 ns
+     -
+     - ``s_axil_aclk`` at its pin
+   * - AXI4-Lite outputs, ``sts_irq``
+     -
+     - 1.1 ns
+     - as above
+   * - ``scan_in``, ``scan_out`` in ``func`` and ``bist``
+     - 333.3 ps
+     - 333.3 ps
+     - mean ``clk`` arrival
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - 3.0 ns
+     - 3.0 ns
+     - as above
+   * - ``scan_en``, ``test_mode``
+     - 111.1 ps, 1.0 ns in ``shift``
+     -
+     - as above
+   * - ``tms``, ``tdi``, ``tdo``
+     - 8 ns
+     - 8 ns
+     - mean ``tck`` arrival at the TAP registers
+   * - ``rst_n``, ``trst_n``
+     - asynchronous
+     -
+     - reach their first register within 1.111 ns of the pin
+
+The stream and AXI4-Lite budgets hold in all three modes. ``scan_en`` and
+``test_mode`` are static within a mode. ``tdo`` changes on the falling edge of
+``tck``.
+
+Run E misses hold on stream inputs with the minimum input delay of 0, by
+17.0 ps at SS, 4.7 ps at TT and 13.1 ps at FF (``vec_data`` and ``mat_data``
+into their first registers). The figure of the release is (release run).
+
 
 Resets
 ------
 
-``rst_n`` may be asserted and released asynchronously. It must stay low for
-at least 16 ``clk`` cycles with ``clk`` running, and the AXI4-Lite master must
-be reset with it, because a transaction in flight is dropped. ``trst_n``
-resets the TAP alone, must stay low for at least 20 ns and needs no ``tck``.
-Neither reset disturbs the other domain beyond what the Essequibo-SPMV
-interface, section Resets, lists. STATUS.READY shows when each partition has
-finished its clear pass after reset, but software need not wait for it,
-because a start reaching a partition during the clear pass is held.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - reset
+     - minimum low time
+     - condition
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - ``clk`` running, asserted and released asynchronously
+   * - ``trst_n``
+     - 20 ns
+     - ``tck`` may be stopped
+
+The chip brings the block up as follows:
+
+#. Start ``clk`` and hold ``rst_n`` low for at least 16 cycles. The AXI4-Lite
+   master must be held in reset with it, because a transaction in flight is
+   dropped without a response.
+#. Release ``rst_n``. The register file accepts AXI4-Lite requests no later
+   than 16 ``clk`` cycles after the release.
+#. Each partition then clears its SRAMs in 128 cycles and sets its bit of
+   STATUS.READY. A START that reaches a partition during the clear is held, so
+   software need not wait for READY.
+
+``trst_n`` resets the TAP alone and may be asserted at any time. What each
+reset does to the other domain is listed in the Essequibo-SPMV interface,
+section Resets.
+
 
 Test
 ----
 
-Scan uses ``test_mode = 1`` and ``scan_en = 1`` with ``clk`` at 100 MHz, over
-72 chains, eight per partition and eight for the top. Memory BIST runs through
-the TAP's MBIST instruction in functional mode, and both ``test_mode`` and
-``scan_en`` must be 0 for it.
+The TAP follows IEEE 1149.1 and has IDCODE, MBIST and BYPASS only, with no
+boundary-scan register. Its instructions and data registers are given in the
+Essequibo-SPMV interface, section Test access port. Memory BIST runs through
+the MBIST instruction in functional operation, with ``clk`` at 900 MHz and
+both ``test_mode`` and ``scan_en`` at 0. The SRAMs are tested by BIST only.
 
-Partition abstract and timing model
------------------------------------
+Scan shifts on ``clk`` at 100 MHz with ``test_mode = 1`` and ``scan_en = 1``,
+which hold every clock gate and both divider gates open. The block has 72
+chains. Chain ``8p + c`` is chain ``c`` of partition ``p``, and chains 64 to
+71 are the top's. Some chains pass an odd number of inverting stages, so their
+``scan_out`` shows the complement of the bit shifted in.
 
-The partition ``spmv_partition`` is hardened once and placed eight times,
-``u_part0`` to ``u_part3`` in the south row at ``R0`` and ``u_part4`` to
-``u_part7`` in the north row at ``MX``, every pin edge facing the spine. Its
-abstract is a LEF of the hardened outline, about 126 by 84 um, with every
-signal pin on the north edge on M5, routing blockage from M1 to M6, and the M6
-supply straps as its power pins. Its timing model is a Liberty view at each
-sign-off corner, with registered ports and the partition's clock insertion
-delay, which the top's clock tree allows for. A chip team that re-times the
-top must use these views, because the top is built and signed off against
-them.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 18 32
 
-The pin order of the partition's north edge, and the top's die pins by edge
-in order, are delivered with the views. ``MX`` keeps the partition's order
-along x, so both rows present the same order to the spine.
+   * - chains
+     - flip-flops
+     - output
+     - count
+   * - ``8p + c``, ``c`` = 0, 2, 5
+     - 606
+     - true
+     - 24
+   * - ``8p + c``, ``c`` = 1, 3, 4, 6, 7
+     - 607
+     - inverted
+     - 40
+   * - 64, 65, 67, 68, 70
+     - 776
+     - true
+     - 5
+   * - 66, 69, 71
+     - 777
+     - inverted
+     - 3
 
-Supply
-------
+The chains hold 45,035 flip-flops, and one load takes 777 cycles, 7.77 us at
+100 MHz. The TAP's 97 registers, its ``bist_start`` outputs and ``tdo``
+included, stay off the chains. The lengths come from the scan shift
+simulation of run E's final netlists (``make scan-shift-top``). Only shift is
+a sign-off mode, and capture with ``test_mode = 1`` and ``scan_en = 0`` has
+not been timed.
 
-The partition's supply pins are its M6 straps. The top's M7 straps join them,
-and the rails of the spine, to a mesh on M8 and M9 that is fed at the bumps,
-on a 50 um grid alternating VDD and VSS over the whole block. The block's
-static IR limit, 3% at 1.25 times full load, is shared as 1.8% in the top and
-0.6% in a partition and counts from ideal supply at the bumps, so package and
-bump drop come on top of it. Full load draws about 233 mA from VDD
-(estimate).
+
+Power
+-----
+
+Power was computed at TT with the gate-level activity of the bench's runs on
+run E's final netlists and extracted parasitics (``make power-ratio``). Full
+load is the sustained workload, idle is the block with its clocks running and
+no work, and partial load has ``u_part0`` and ``u_part1`` busy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 14 14 20
+
+   * - load
+     - standard cells (mW)
+     - of which clock (mW)
+     - leakage (mW)
+     - ratio to full load
+     - SRAMs, kit view (mW, estimate)
+   * - full load
+     - 126.8
+     - 25.4
+     - 0.22
+     - 100%
+     - 154.0
+   * - idle
+     - 4.8
+     - 3.5
+     - 0.27
+     - 3.8%
+     - 4.1
+   * - partial load
+     - 33.4
+     - 8.9
+     - 0.26
+     - 26.3%
+     - 40.8
+
+The standard cells split as 11.5 mW in the spine and 115.3 mW in the
+partitions at full load. Counted at 2.5 mW each, the 32 SRAMs add 80 mW, and
+full load is 206.8 mW, about 295 mA from VDD at 0.7 V or 13.4 mA a VDD bump
+(estimate). The SRAM column rests on the kit's typical-only SRAM view, which
+gives nearly twice the 2.5 mW at full load. Power at SS and FF has not been
+computed.
+
+
+IR drop
+-------
+
+The block's static drop is limited to 3% a rail at 1.25 times full load, which
+is 2.4% at full load. The two levels' drops add, so the share is split as
+below. It counts from ideal supply at the bumps, and the block uses all of it.
+The drop in the package, the bumps and any chip supply network above them is
+outside this budget, and the chip must provide for it on top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - share
+     - at full load
+     - measured
+   * - top, bumps to partition pins
+     - 1.8%
+     - VDD 0.87%, VSS 0.81%, at 190.6 mW (run E)
+   * - partition, pins to cells
+     - 0.6%
+     - VDD 0.46%, VSS 0.45%, at 22.6 mW (partition sign-off run partition-names-3)
+   * - block
+     - 2.4%
+     - (release run)
+
+Sign-off measures at the workload's power and feeds every M9 supply pin as an
+ideal source. With the 22 bump sites of each rail as the only sources, the
+grid stage's own analysis in the build of run E, at an estimated 260 mW, gave
+2.30% on VDD and 2.82% on VSS at the partitions' pins (estimate). That
+analysis joins each partition's current at the middle of its M6 pins, which
+overstates the drop there. The drop at 1.25 times full load with the bumps as
+sources is (release run).
+
 
 Views
 -----
 
-The Makefile builds these views of each level from a clean checkout:
+The partition's views are needed only to time or verify the top again, and
+the top is built and signed off against them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 22 12 42 24
 
    * - view
-     - content
+     - level
+     - file
+     - built from commit
+   * - GDS, partitions merged
+     - top
+     - ``build/spmv_top/final.gds``
+     - (release run)
    * - GDS
-     - layout, the partition's own and the top's with the partitions merged
-   * - LEF
-     - abstract of the outline, pins and blockages
-   * - Liberty
-     - timing model at each sign-off corner
-   * - netlist
-     - Verilog after the last ECO, the top's with the partitions as instances
-   * - SPEF
-     - extracted parasitics at each sign-off corner
-   * - SDC
-     - constraints for ``func``, ``shift`` and ``bist``
+     - partition
+     - ``build/spmv_partition/final.gds``
+     - (release run)
+   * - LEF abstract
+     - top
+     - (release run)
+     - (release run)
+   * - LEF abstract
+     - partition
+     - ``build/spmv_partition/spmv_partition.lef``
+     - (release run)
+   * - Liberty SS
+     - top
+     - (release run)
+     - (release run)
+   * - Liberty TT
+     - top
+     - (release run)
+     - (release run)
+   * - Liberty FF
+     - top
+     - (release run)
+     - (release run)
+   * - Liberty SS
+     - partition
+     - ``build/spmv_partition/spmv_partition_ss.lib``
+     - (release run)
+   * - Liberty TT
+     - partition
+     - ``build/spmv_partition/spmv_partition_tt.lib``
+     - (release run)
+   * - Liberty FF
+     - partition
+     - ``build/spmv_partition/spmv_partition_ff.lib``
+     - (release run)
+   * - Verilog netlist
+     - top
+     - ``build/spmv_top/final.v``
+     - (release run)
+   * - Verilog netlist
+     - partition
+     - ``build/spmv_partition/final.v``
+     - (release run)
+   * - SPEF SS
+     - top
+     - (release run)
+     - (release run)
+   * - SPEF TT
+     - top
+     - (release run)
+     - (release run)
+   * - SPEF FF
+     - top
+     - (release run)
+     - (release run)
+   * - SPEF SS, TT, FF
+     - partition
+     - (release run)
+     - (release run)
+   * - SDC ``func``
+     - top
+     - (release run)
+     - (release run)
+   * - SDC ``shift``
+     - top
+     - (release run)
+     - (release run)
+   * - SDC ``bist``
+     - top
+     - (release run)
+     - (release run)
+   * - pin order
+     - top
+     - ``flow/spmv_top.pins``
+     - (release run)
+   * - pin order
+     - partition
+     - ``flow/spmv_partition.pins``
+     - (release run)
 
-Figures that rest on the SRAM's typical-only timing view, including the
-partition's timing model around the banks, are estimates.
+The partition's abstract has every signal pin on its north edge on M5, blocks
+M1 to M6 over its outline, and takes its 16 VDD and 16 VSS M6 straps as supply
+pins. ``MX`` keeps its pin order along x, so both rows present the same order
+to the spine.
+
+Figures that rest on the SRAM's typical-only view are estimates. Among them
+are the timing views around the banks, the SRAM power and every IR figure.

@@ -19,27 +19,33 @@ needs in full.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 24 26 18 18
+   :widths: 11 17 17 15 24 16
 
    * - level
      - module
      - copies
      - planned size
+     - outline
      - macros
    * - partition
      - ``spmv_partition``
      - 8, ``u_part0`` to ``u_part7``
-     - 26,000 cells
+     - 32,300 cells
+     - 127.386 x 85.32 um, 10,869 um2
      - 4 ``fakeregfile_128x64``
    * - top
      - ``spmv_top``
      - 1
-     - 15,000 cells of its own
+     - 17,200 cells of its own
+     - die 550 x 220 um, 121,000 um2
      - the eight partitions
 
 The partition is hardened once and placed eight times. Its parameter
-``NUM_BANKS`` accepts 2 to 5 and is set to 4, the only value that keeps 32
-SRAMs in the block and reaches the throughput target at about 26,000 cells.
+``NUM_BANKS`` accepts 2 to 5 and is set to 4. A row goes to bank
+``row mod NUM_BANKS``, and each bank has as many SRAMs as its rows need at 256
+sums each, so only 2 and 4 banks keep 32 SRAMs in the block. Four banks are
+needed for the throughput (section Throughput). The sizes are given at four
+banks and derived in section Size.
 
 Data flows as follows. Each partition reads its own 128-bit matrix stream,
 two nonzeros per beat. The top receives the 256-bit vector stream into a FIFO
@@ -68,7 +74,82 @@ nonzeros, and eight partitions reach 15.7 per cycle at most. The target is 83%
 of that, which leaves 17% for the imbalance between bands, for two products of
 one beat meeting in one bank, and for same-row waits. Each bank takes one
 product per cycle against an average load of at most 0.49, and its eight-entry
-queue absorbs the collisions.
+queue absorbs the collisions. At two banks the load is 0.99 and the queues
+fill. The workload then reached 12,629 nonzeros per 1,000 cycles, against
+15,230 at four banks (run record Bank count of the partition).
+
+Size
+~~~~
+
+The sizes were first estimated at 26,000 cells per partition and 15,000 of
+the top's own. Synthesis of the frozen RTL (``flow/synth.tcl`` and
+``flow/top_synth.tcl``, RVT at SS, with the SRAMs and partitions as macros)
+gives the standard-cell counts below, from the Yosys statistics after
+mapping. The netlist is flattened, so only flip-flops keep a unit name, and
+the XOR, XNOR and majority gates stand for the arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - cell class
+     - partition
+     - top's own
+   * - flip-flops (``DFFHQNx1``, and ``DFFASRHQNx1`` in the TAP)
+     - 4,853
+     - 6,308
+   * - clock gates (``ICGx2``)
+     - 8
+     - 81
+   * - XOR, XNOR and majority gates (multipliers, adders, counters)
+     - 2,670
+     - 257
+   * - other logic gates
+     - 20,266
+     - 10,259
+   * - inverters
+     - 1,651
+     - 3,318
+   * - buffers and ties
+     - 2,816
+     - 1,510
+   * - total
+     - 32,264
+     - 21,733
+   * - first estimate
+     - 26,000
+     - 15,000
+   * - planned
+     - 32,300
+     - 17,200
+
+The flip-flops stay below the counts assumed for power in section Idle and
+partial load (about 5,500 per partition and 8,000 in the top), so the excess
+lies in the gates around them. Most of it has three causes.
+
+* Buffers. The mapping inserts fanout buffers against the SS Liberty, with a
+  ``BUFx2`` driver and 3.9 fF loads assumed, 2,815 in the partition
+  and 1,508 in the top. Neither estimate allowed for them.
+* Inverters. Flip-flops are mapped to ``DFFHQNx1``, which has only an
+  inverted output like the scan flop swapped in after the floorplan. The top
+  carries 3,318 inverters for its 6,308 flip-flops, the partition 1,651 for
+  4,853.
+* Register names. Memories are mapped to flip-flops word by word
+  (``memory -nowiden``), so that sign-off can pair the bank queues' registers
+  with the RTL. This adds 1,921 cells to the partition, which had 30,343
+  before (run record Partition register names and the second layout).
+
+The top's planned 17,200 rests on a first count of 17,210 (33 buffers, 307
+inverters), made with flip-flops that have a true output (``DFFHQx4``) and
+without the fanout buffering. The flow's synthesis of the same RTL has 4,523
+cells more, 4,486 of them buffers and inverters, and so stands 4,533 cells
+above the planned size. Sign-off's size check leaves buffers and ties out and
+allows 1.5 times the planned size, so it compares 29,448 partition cells with
+48,450 and 20,223 top cells with 25,800.
+
+Scan and hold repair are not in these counts. The scan swap replaces each
+flip-flop with its scan twin, and the partition's hold repair placed 1,087
+buffers at layout (run record Partition clock tree, routing and sign-off).
 
 
 Clocks, resets and modes
