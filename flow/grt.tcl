@@ -28,10 +28,20 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
 # A hold buffer on the scan enable drove 94 pins at 306 ps here and 350 ps once
-# extracted, so slews are repaired again after hold, with a 20% margin.
+# extracted, so slews are repaired again after hold, with a 20% margin. That repair
+# uses RVT buffers alone, since an SLVT buffer it placed on the scan enable took
+# 25 ps of hold from the SE pins behind it.
+set_dont_use [get_lib_cells *_ASAP7_75t_L]
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -congestion_iterations 30 -congestion_report_file $out/grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# hold again on the new routes
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+detailed_placement
+global_route -congestion_iterations 30 -congestion_report_file $out/grt_congestion_hold.rpt
 estimate_parasitics -global_routing
 
 # antennas
