@@ -7,7 +7,10 @@ read_db $::env(HOLD_INPUT)
 read_timing_libraries {RVT LVT SLVT} FF
 read_liberty $::env(PARTITION_LIB_FAST)
 set ::clock_tree_built 1
-set stream_hold_margin 40
+set routed [expr {$::env(HOLD_STAGE) eq "groute"}]
+if {$routed} {
+    set stream_hold_margin 30
+}
 read_sdc constraints/spmv_top.sdc
 source flow/top_limits.tcl
 source $platform/setRC.tcl
@@ -16,9 +19,13 @@ set_dont_use $dont_use
 set_dont_use [get_lib_cells *_ASAP7_75t_L]
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
+# The margin on the stream inputs needs about 30 ps more on 3,000 paths, which
+# exhausted the repair's buffers as BUFx2 at the tree stage, so the delay cells
+# are freed for it.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+
 # After global routing the routes are made again from the same settings, so that
 # the repair sees routed wires and its buffers get routes too.
-set routed [expr {$::env(HOLD_STAGE) eq "groute"}]
 if {$routed} {
     source flow/top_layers.tcl
     global_route -congestion_iterations 30
@@ -36,7 +43,7 @@ report_tns -min -digits 1 >> $reports/hold_before_repair_ff.txt
 if {$routed} {
     global_route -start_incremental
 }
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 if {$routed} {
