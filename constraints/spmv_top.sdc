@@ -47,13 +47,14 @@ set_input_delay {*}$outside -min 0 $stream_inputs
 set_output_delay {*}$outside -max 500 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
-# After global routing the flow repairs hold on the stream inputs against an input
-# earlier than the budget (stream_hold_margin). Detailed routing took up to 46 ps
-# from these paths at SS against the global route's estimate (shorter port wires,
-# an earlier reference register), which used up the global route's own margin.
-# Sign-off reads the budget alone.
+# After global routing the flow repairs hold on the stream data inputs against an
+# input earlier than the budget (stream_hold_margin). Detailed routing took up to
+# 46 ps from these paths at SS against the global route's estimate (shorter port
+# wires, an earlier reference register), which used up the global route's own
+# margin. The valid and ready inputs are left out, because they also enable clock
+# gates, whose setup the hold buffers broke. Sign-off reads the budget alone.
 if {[info exists stream_hold_margin]} {
-    set_input_delay {*}$outside -min [expr {-$stream_hold_margin}] $stream_inputs
+    set_input_delay {*}$outside -min [expr {-$stream_hold_margin}] [get_ports {mat_data* vec_data*}]
 }
 
 # axi4-lite

@@ -50,9 +50,7 @@ set_dont_use $dont_use
 repair_timing -setup -repair_tns 100 -setup_margin 10 {*}$setup_moves
 set_dont_use $lvt_cells
 set_dont_use $slvt_cells
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 20 -max_buffer_percent 40
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/groute_congestion_${pass}_repair.rpt

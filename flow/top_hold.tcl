@@ -19,11 +19,6 @@ set_dont_use $dont_use
 set_dont_use [get_lib_cells *_ASAP7_75t_L]
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
-# The margin on the stream inputs needs about 30 ps more on 3,000 paths, which
-# exhausted the repair's buffers as BUFx2 at the tree stage, so the delay cells
-# are freed for it.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-
 # After global routing the routes are made again from the same settings, so that
 # the repair sees routed wires and its buffers get routes too.
 if {$routed} {

@@ -1,0 +1,47 @@
+SRAM read enable in reset
+=========================
+
+This is the first change to the frozen RTL (freeze at ``0e3826d``). Its reason is a
+failing project check: ``make sram-enables`` on the final netlists of the layout of
+commit ``13f5588`` found one read enable per SRAM at the second clk edge of every reset,
+with no access behind it. The check counted 96 such enables in the workload, idle and
+partial runs (32 SRAMs, one reset each).
+
+.. code-block:: text
+
+   read enables 10152, write enables 14232, without an access 32, accesses without an enable 0
+   FAIL u_part0 bank 0: read enable at 1666 ps without an access
+   FAIL u_part0 bank 3: 337 read enables, the ports allow 256 to 336
+
+Cause
+-----
+
+The partition's reset reaches the banks through two flops in ``spmv_part_ctrl``. In the
+cycle after it arrives the bank queue's free count still holds its power-up value, so
+``queue_empty`` can read low, the pipeline issues, and the read enable goes to the SRAM at
+the next edge, before the count is cleared. The pipeline's write enable (``sum_valid``)
+has the same exposure, which the runs did not show because its power-up value was 0.
+
+Fix
+---
+
+``rtl/spmv_bank.v`` masks the pipeline's read and write enables with the bank's reset
+(``pipeline_read``, ``pipeline_write``). The access port, which BIST and the drain drive
+from registers that are themselves reset, is unchanged. The change adds two AND gates per
+bank.
+
+``tests/unit/bank_tb.v`` now fails on any SRAM enable while the reset is held, in
+four-state simulation, so an unknown enable fails too. ``make unit-bad-input`` runs it on
+the frozen bank and sees it fail at cycle 0. ``make unit`` passes the bank and partition
+unit benches on the new RTL, and ``make idle-check`` passed all 12 runs of the top-level
+testbench on it.
+
+Layout
+------
+
+The partition was built again from synthesis (commit ``556a5d9``). Its hold margin rose
+from 12 to 20 ps, since flat timing had left +0.2 ps at FF on its outputs and +1.9 ps
+inside. The first attempt read -5.1 ps of hold at FF at global route, on ``scan_en`` into
+an SE pin: the slew repair after hold had placed an SLVT buffer on the scan enable. The
+repair now uses RVT buffers only and hold is repaired once more on the new routes, which
+gave +19.8 ps at global route.
