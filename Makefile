@@ -150,6 +150,7 @@ include flow/top.mk
 include flow/reports.mk
 include flow/netlist_checks.mk
 include flow/power.mk
+include flow/views.mk
 
 # checks of every landing
 SIGNOFF_JOBS ?= 8
