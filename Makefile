@@ -170,7 +170,7 @@ early: kit-views $(PART_DIR)/place.odb $(TOP_DIR)/synth.v
 	signoff run signoff/spmv_partition.toml --early $(PART_DIR)/place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_partition_early
 	signoff run signoff/spmv_top.toml --early $(TOP_DIR)/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early
 
-ci: function part-check early
+ci: function unit unit-bad-input part-check early
 
 # clock gates and the BIST sequencer while idle, in every bench run on the RTL
 # The checks bind into spmv_clock_gate and spmv_mbist, which the flattened
