@@ -151,6 +151,7 @@ include flow/reports.mk
 include flow/netlist_checks.mk
 include flow/power.mk
 include flow/views.mk
+include flow/ir.mk
 
 # checks of every landing
 SIGNOFF_JOBS ?= 8
@@ -266,7 +267,7 @@ SIGNOFF_OUT = build/signoff_run
 SIGNOFF_PART_JOBS = 4
 SIGNOFF_TOP_JOBS = 8
 LAYOUT_CHECKS = scan-shift-partition scan-shift-top xcheck-partition xcheck-top vt-mix utilization \
-                channels power-ratio sram-enables idle-check
+                channels power-ratio sram-enables idle-check ir-full-load
 OWN_CHECKS = $(LAYOUT_CHECKS) flat-timing
 
 .PHONY: signoff signoff-partition signoff-top signoff-all own-checks

@@ -60,7 +60,7 @@ or misses a target, and minor where it costs margin or rests on an estimate.
      - The top's 1.8% IR share needs about 2.5 times the strap coverage of the kit's own case, because alternating bumps give each rail half the feed points (estimate).
      - serious
      - The M8 and M9 mesh is sized by a grid-only analysis at the first top floorplan, with the bumps as feed points.
-     - sign-off IR at both levels, the project's figure at 1.25 times full load
+     - sign-off IR at both levels, ``make ir-full-load`` at 1.25 times full load
    * - 10
      - The element credit loop is eight registered cycles, so 16 credits at two elements per cycle leave no slack, and one more register caps the link at 1.78 per cycle.
      - minor

@@ -715,6 +715,49 @@ VDD bump (estimate). Alternating bumps give each rail half the feed points of
 a same-rail grid, so the mesh is sized by a grid-only analysis at the first
 top floorplan.
 
+Drop at 1.25 times full load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop of each rail is measured on the final layouts of both levels with
+OpenROAD's ``analyze_power_grid`` (``make ir-full-load``). For every partition
+copy, the top's drop at that copy's pins and the copy's own drop are added, and
+the sum must stay within 3% of 0.7 V (21 mV) on each rail. The top's own worst
+drop anywhere must stay within the same limit.
+
+Full load is derived from the workload run on the final netlists, with the TT
+Liberty and the extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - load
+     - at full load
+   * - data pins
+     - the workload's toggle rate times ``r``, at most one transition per ``clk``
+       cycle, with the measured duty
+   * - clock pins
+     - two transitions per period of their own clock, as if every clock gate were open
+   * - SRAMs
+     - 2.5 mW each, whatever their Liberty gives
+   * - partitions, at the top
+     - the total of that copy's own run
+
+``r`` is one over the mean duty of the SRAM read and write enables in the
+workload window, so that every bank reads and writes each cycle. Each copy takes
+its own ``r``, and the top takes it from the mean duty of all 32 SRAMs. Every
+instance's power is then multiplied by 1.25. The partitions' front ends and the
+spine's stream logic already run near their full rate in the workload, so scaling
+them by ``r`` as well makes the figure an upper bound. Figures that count the SRAMs
+are estimates, because their model is typical only.
+
+A partition copy is fed at the M6-M7 vias that join its pins to the top's M7
+straps. The top is fed at the points of ``bumps_VDD.loc`` and ``bumps_VSS.loc``,
+which the grid stage writes on the M9 straps under each bump, and every point
+must lie on an M9 strap of its rail. The solver joins a partition's pins in one
+node, so the top's figure at the pins is the drop at that node. M8 and M9 take
+0.4 ohm a square, since the platform gives them no resistance.
+
 Idle and partial load
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -858,7 +901,10 @@ Verification targets
      - project floorplan check
    * - static IR drop at full load
      - partition 0.6%, top 1.8%
-     - sign-off IR, and the project's figure at 1.25 times
+     - sign-off IR
+   * - static IR drop at 1.25 times full load
+     - 3% of the supply per rail, top and partition added
+     - ``make ir-full-load``
    * - idle standard-cell power
      - at most 15% of full load
      - project power script, idle run activity

@@ -300,7 +300,7 @@ sign-off run), ``bank-count`` (cell counts and throughput at two and four banks)
 ``function`` (bench, mutants and the faults they found). The top's clock-tree and routing
 runs are in ``top-cts`` and ``top-route``, and the partition's register-name fix and
 its sign-off runs in ``partition-names``. The top's runs on the passing partition are in
-``top-closure``.
+``top-closure``, and the static drop at 1.25 times full load in ``ir-full-load``.
 The top's runs 1, 2 and 4 are in the ``top-place`` record. ``signoff.csv`` is written by
 ``signoff run --record`` and holds the main figures of the last recorded sign-off run.
 
