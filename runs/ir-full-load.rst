@@ -89,6 +89,45 @@ resistance of M8 and M9 is now set on the layers (0.4 ohm a square).
      - 2.65
      - 5.14
 
+Mesh geometry
+-------------
+
+The grid stage's own estimate (``flow/top_pdn.tcl``: 30 mW a partition and 20 mW in the
+spine, 260 mW in all, fed at the bumps) was repeated on the floorplan of commit
+``b28b0b8`` with the M8 and M9 straps varied within the deck's rules. Straps are at most
+2 um wide, and wide straps need 1 um of space (M8.W.5, M8.S.8 and the same on M9). At
+8.5 strap pairs per bump pitch the pattern shifts by half a pair between a VDD and a VSS
+bump, so that both rails get three straps under a pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 and M9 straps
+     - pairs per 50 um
+     - VDD (mV)
+     - VSS (mV)
+   * - 1.6 um (the flow's)
+     - 8
+     - 16.1
+     - 19.9
+   * - 1.6 um
+     - 8.5
+     - 17.5
+     - 17.1
+   * - 2.0 um
+     - 8
+     - 14.1
+     - 16.8
+   * - 2.0 um
+     - 7.5
+     - 16.5
+     - 16.3
+
+The best arrangement takes the worse rail from 19.9 to 16.3 mV, 18% less. Scaled to
+365 mW, the top alone would still drop about 23 mV (3.3%), against a share of 1.8%, so
+strap geometry alone cannot meet the target. The grid was not changed, and the top of
+this session was built on the flow's grid.
+
 Bad inputs
 ----------
 
