@@ -1,4 +1,4 @@
-include = "signoff/spmv_top.limits.toml"
+include = ["signoff/spmv_top.limits.toml", "signoff/spmv_top.bumps.toml"]
 design = "designs/spmv_top.json"
 patience = 4
 
