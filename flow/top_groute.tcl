@@ -35,9 +35,6 @@ report_tns -digits 1 >> $reports/slack_before_repair_$pass.txt
 report_worst_slack -min -digits 1 >> $reports/slack_before_repair_$pass.txt
 
 # repair on routed estimates
-# The incremental router stopped in the first setup move with GRT-0229 (an edge
-# usage of 65,535), so the repair works on the first route's estimates and the
-# whole top is routed again after it, as in the partition.
 if {$pass eq "first"} {
     set design_margins {}
     set setup_moves {}
@@ -45,6 +42,7 @@ if {$pass eq "first"} {
     set design_margins {-slew_margin 35 -cap_margin 20}
     set setup_moves -skip_buffer_removal
 }
+global_route -start_incremental
 repair_design -max_wire_length $max_wire_length {*}$design_margins
 unset_dont_use $lvt_cells
 unset_dont_use $slvt_cells
@@ -55,7 +53,7 @@ set_dont_use $slvt_cells
 repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
-global_route -congestion_iterations 30 -congestion_report_file $out/groute_congestion_${pass}_repair.rpt
+global_route -end_incremental -congestion_report_file $out/groute_congestion_${pass}_repair.rpt
 estimate_parasitics -global_routing
 
 write_db $::env(GROUTE_OUTPUT)
