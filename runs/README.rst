@@ -295,12 +295,34 @@ Runs
      - 5,049 cell area at global route
      - top-closure
 
+   * - partition-reset-1
+     - partition
+     - GDS and full sign-off
+     - +12.2
+     - 0
+     - +14.6
+     - 0
+     - clean
+     - 4,841 cell area, die 10,892 (goal 10,870 missed)
+     - bank-reset
+   * - top-closure-F
+     - top
+     - global route, stopped
+     - -51.5 (flow check, func)
+     - -185.5
+     - +7.1 (SS), -4.4 (FF), -8.6 (TT)
+     - 0
+     - not run
+     - not kept
+     - top-closure
+
 Other records: ``partition-route`` (clock tree, routing and the partition's first full
 sign-off run), ``bank-count`` (cell counts and throughput at two and four banks) and
 ``function`` (bench, mutants and the faults they found). The top's clock-tree and routing
 runs are in ``top-cts`` and ``top-route``, and the partition's register-name fix and
 its sign-off runs in ``partition-names``. The top's runs on the passing partition are in
-``top-closure``, and the static drop at 1.25 times full load in ``ir-full-load``.
+``top-closure``, the static drop at 1.25 times full load in ``ir-full-load``, and the
+bank's reset fix with the partition's rebuild in ``bank-reset``.
 The top's runs 1, 2 and 4 are in the ``top-place`` record. ``signoff.csv`` is written by
 ``signoff run --record`` and holds the main figures of the last recorded sign-off run.
 

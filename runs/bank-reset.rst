@@ -45,3 +45,55 @@ inside. The first attempt read -5.1 ps of hold at FF at global route, on ``scan_
 an SE pin: the slew repair after hold had placed an SLVT buffer on the scan enable. The
 repair now uses RVT buffers only and hold is repaired once more on the new routes, which
 gave +19.8 ps at global route.
+
+The rebuilt partition (layout of ``556a5d9``) passed every sign-off check but its new
+die-area goal: setup +12.2 ps and hold +14.6 ps, against +20.7 and +1.9 ps before the
+change. Its floorplan had sized the core from the netlist, whose 32,371 cells (against
+32,264) gave a die of 127.656 x 85.32 um (10,892 um2, the goal is 10,870). The floorplan
+keeps the frozen outline since ``cb01350``.
+
+.. code-block:: text
+
+   FAIL  goals        0 of 1 items passed, 0 s
+           fail die_area_um2: 10892 (at most 10870)
+   SIGNOFF FAIL spmv_partition (not signed off): 28 passed; failed: goals
+
+``make sram-enables POWER_STAGE=place``, on the placed netlists of this partition and of
+the top's run F, found no enable without an access in any of the three runs:
+
+.. code-block:: text
+
+   read enables 53100, write enables 57433, without an access 0, accesses without an enable 0
+   sram_enables workload: PASS
+   read enables 10120, write enables 14232, without an access 0, accesses without an enable 0
+   sram_enables idle: PASS
+   read enables 34899, write enables 39104, without an access 0, accesses without an enable 0
+   sram_enables partial: PASS
+
+The idle run's read enables fell from 10,152 to 10,120, one per SRAM. The check has not
+been run on final netlists of this partition, since no top was routed on it. The
+project's scan shift (8 chains) and four-state reset (0 unknown samples) pass on its final
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition of ``7015570``
+     - partition of ``556a5d9``
+   * - cells after synthesis
+     - 32,264
+     - 32,371
+   * - setup at SS (ps)
+     - +20.7
+     - +12.2
+   * - hold (ps)
+     - +1.9
+     - +14.6
+   * - die (um)
+     - 127.386 x 85.32
+     - 127.656 x 85.32
+   * - read enables without an access, three runs
+     - 96 (final netlists)
+     - 0 (placed netlists)
+

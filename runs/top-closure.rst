@@ -250,13 +250,83 @@ parasitics fails in every session, on the same hold misses and, at SS in func an
 on 5 paths from the scan_in ports into the partitions' first scan flops (-44.3 ps),
 which pass through the partitions' hold buffers to the SI pins.
 
+Run F: margins at global route
+------------------------------
+
+Run E's misses had three causes, each read from its reports. The hold misses were on
+stream data inputs whose slack fell by up to 46 ps at SS between the global route's
+estimate and the extracted route: the port wires came out shorter than estimated, and
+the reference register arrived 12.5 ps earlier. Per endpoint the loss had a mean near 0
+and a 95th percentile of 28 ps at SS and 17 ps at FF. Two of the three slew pins were
+stream inputs (``mat_data[685]`` and ``[349]``) whose port wires the detailed router had
+taken around a south partition on M2 and M3 (104 um of M3) instead of over it on M7, and
+the third a scan-enable pin whose slew rose from 243 ps at global route to 330 ps.
+
+Run F (scripts of ``4820cf9``, on the partition of ``556a5d9``) repaired hold on the
+stream data inputs against an input 30 ps earlier than the budget from global route on,
+and slew with a 35% margin in the last pass. A trial on the previous partition views had
+first placed the margin at the tree stage too, where the FF repair stopped on RSZ-0060
+after 6,105 buffers, and then freed the HB delay cells, whose slow SS delay broke setup
+into the clock gates of ``mat_valid`` and ``res_ready``. Both were dropped.
+
+Run F's first global-route pass stopped in its first setup move:
+
+.. code-block:: text
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (731, 179) usage=65535 limit=3400
+
+The global router keeps no record of which net paid the surcharge on a non-default
+rule's edges and refunds a different amount on rip-up, so the usage underflows during
+incremental repair. The tree had given 190 clock nets a rule. Run F was first continued
+with the repair on the first route's estimates and the whole top routed again after it.
+Each new route undid the repair it followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup SS (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+   * - first pass, after the repair's own estimate
+     - -36.6
+     - +20.0
+     -
+   * - first pass, routed again
+     - -48.2
+     - -26.3
+     -
+   * - hold at FF, after the repair (45 min, 2,437 endpoints)
+     -
+     -
+     - +10.0
+   * - hold at FF, routed again
+     -
+     -
+     - -32.6
+   * - last pass, routed again
+     - -75.0
+     - +14.9
+     -
+
+The worst setup path after the last pass is ``scan_en`` into ``u_part7``. The flow's SDC
+times the scan enable at the functional period, which none of sign-off's modes does
+(func and bist hold it constant, shift runs at 10 ns), and the slew repair's buffers on it
+cost that path 75 ps. Run F was stopped before detailed routing.
+
+The tree is now built without non-default rules (``-apply_ndr none``) and the repair
+passes use the incremental route again (``e3c9077``). A trial of that tree and the first
+pass on run F's placement is recorded below.
+
 Open
 ----
 
-- Hold on the stream inputs after detailed routing. The next run needs more hold margin
-  on the input paths at global route, or a hold ECO followed by a full detailed route.
-- Three scan-enable pins 10 ps over the slew limit at SS, left by the 20% slew margin at
-  global route.
+- A global route whose repairs survive: the incremental router fails on this top
+  (GRT-0229, see run F), and a full reroute after each repair undoes it.
+- Hold on the stream inputs after detailed routing (run E), with the margin of run F not
+  yet routed.
+- The flow's SDC times scan_en at the functional period, which costs repair effort on a
+  path that no sign-off mode times at that speed.
 - A full sign-off run, DRC included, on a layout built with the corrected ECO stage.
 
 .. list-table::
@@ -304,6 +374,13 @@ Open
      - -17.0
      - -13.1
      - 0
+   * - F
+     - ``4820cf9``
+     - global route, stopped
+     - -51.5
+     - +7.1
+     - -4.4
+     - not judged
 
 .. figure:: ../doc/pictures/spmv_top_congestion_closure.png
 

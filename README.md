@@ -7,108 +7,101 @@ each owning a band of 1,024 rows with four accumulator banks on four SRAMs, and 
 stream and holds the AXI4-Lite registers and the TAP. It is built in ASAP7 for 900 MHz at
 the SS corner with the team's own Yosys and OpenROAD scripts, driven by make.
 
-![spmv_partition, routed](doc/pictures/spmv_partition_final.png)
-
-The routed partition (127.4 x 85.3 um): the four SRAMs (black) along the south edge in two
-facing pairs, the banks (blue) against their pin edges, the multipliers (orange) and the
-column stage (green) under the stream ports on the north edge. Grey cells carry no unit
-name after synthesis, and fill is not drawn.
-
-**Status: the partition is signed off; the top is not.** The partition's third full
-`signoff run`, on the layout of commit `7015570`, ended in `SIGNOFF PASS spmv_partition: 27
-passed`. The top's fourth full `signoff run`, in all three modes, is the first on a layout
-whose function holds with the passing partition (layout of commit `13f5588`). Its
-equivalence, RTL, gate-level, power, IR, clocks, crossings and levels checks pass, and it
-fails on hold at the stream inputs (-17.0 ps at SS), three scan-enable pins 10 ps over
-the slew limit, and the router patches that its ECO stage dropped (routing, DRC and LVS).
-Since commit `1e2083a` the ECO stage keeps the patches, which sign-off's routing and lvs
-checks, run alone on a rebuild, confirmed. What is open is listed in `signoff/pending`.
-
 ![spmv_top, routed](doc/pictures/spmv_top_final.png)
 
-The routed top of commit `13f5588` (547.8 x 217.6 um core inside a 550 x 220 um die):
-eight partitions (light blue) with the north row mirrored, the vector unit (orange) at the
-spine's centre, and the register file and TAP at the west end. The channels are 9.99 um,
-and the partition rows leave about 5.2 um at the die's east and west edges.
+The routed top of run E (layout of commit `13f5588`, 550 x 220 um die): eight partitions
+(light blue) with the north row mirrored, the vector unit (orange) at the spine's centre,
+and the register file and TAP at the west end.
+
+**Status: the block is not signed off, and release 1.0 has not been made.** No single
+`make signoff` from a clean checkout has yet given SIGNOFF PASS at both levels. The
+partition built from the scripts of commit `556a5d9` (after the bank's reset fix) passes
+every sign-off check but its die-area goal, because its floorplan still sized the core
+from the netlist (127.656 x 85.32 um, 10,892 um2 against 10,870). The floorplan keeps the
+frozen outline since commit `cb01350`. The top's last full sign-off run is run E, which
+failed on hold at the stream inputs, three slew pins and the router patches that its ECO
+stage dropped; the fixes for all three are committed, and the top built with them had not
+finished its detailed route when this was written. Static drop at 1.25 times full load
+misses 3% on both rails. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
-Partition figures come from `signoff run signoff/spmv_partition.toml -j 6 --record` on the
-layout built by the scripts of commit `7015570` (record `runs/partition-names.rst`). Top
-figures come from the fourth `signoff run signoff/spmv_top.toml -j 8 --record` on the
-layout built by the scripts of commit `13f5588` (record `runs/top-closure.rst`, run E,
-figures in `runs/signoff.csv`), and the project's own checks on that layout's final
-netlists and database.
+Each figure names the run and the commit whose scripts built the layout it was measured
+on. Run E is the top's fourth full sign-off run (`runs/top-closure.rst`). The partition
+of `556a5d9` is the rebuild after the bank's reset fix (`runs/bank-reset.rst`), signed
+off with `signoff run signoff/spmv_partition.toml -j 4` under `make signoff`.
 
-| target | required | measured | state |
-|---|---|---|---|
-| throughput, sustained workload | 13,000 nonzeros per 1,000 cycles | 15,230 (bench run `workload`) | met |
-| core clock, partition, setup at SS | 1.111 ns, 5% OCV, 33 ps uncertainty | +20.7 ps worst slack, all modes | met |
-| hold, partition, every corner | no violation, 8 ps uncertainty | +1.9 ps | met, with little margin for flat timing |
-| core clock, top, setup | as the partition | +2.0 ps at SS after the threshold-swap ECO | met |
-| hold, top | no violation | -17.0 ps at SS, -4.7 ps at TT, -13.1 ps at FF, stream inputs | missed |
-| port registers, top | within 55.6 ps of the mean arrival | sign-off's clocks check passes at every corner | met |
-| clock-pin slew at TT | at most 60 ps | sign-off's clocks check passes | met |
-| partition utilization | 56% | 55.2% (`make utilization`) | met, within 3 points |
-| SLVT share | at most 32% per level | partition 3.4%, top 0.5% (`make vt-mix`) | met |
-| static IR drop | 0.6% partition, 1.8% top, of the 3% budget | partition 0.44%, top 0.87%, at the workload's power (sign-off's `ir`) | met at the workload's power; 1.25 times full load not measured |
-| DRC and LVS | clean | partition clean; the top's DRC (corner spacing and V1 enclosure on M2 to M4) and LVS (7 M2 patches missing from the GDS) fail where its ECO stage dropped the router's patches | missed at the top |
-| scan shift | every chain shifts | partition 8 chains; top 72 chains on its final netlist | met |
-| four-state reset | no unknown control output | 0 unknown samples at both levels (`make xcheck-top`) | met |
-| memory BIST | passes, fails on an injected fault | gate-level runs of the final netlists pass, a stuck bit in every partition flagged | met |
-| idle standard-cell power | at most 15% of full load | 3.8% (`make power-ratio`, final netlists) | met |
-| partial-load power, two partitions | at most 40% of full load | 26.3% (final netlists) | met |
-| SRAM enables only on accessing cycles | by rule | every access has its enable, but each SRAM gets one read enable in the second cycle of a reset | missed |
-| channels between partitions | at most 10 um | 9.99 um (`make channels`) | met |
-| size | 26,000 cells per partition, 15,000 of the top's own | 32,264 and 17,210 after synthesis | over the estimate, within sign-off's bar |
+| target | required | measured | run, commit | state |
+|---|---|---|---|---|
+| throughput, sustained workload | 13,000 nonzeros per 1,000 cycles | 15,230 | bench run `workload` on the RTL, partition sign-off of `556a5d9` | met |
+| core clock, partition, setup at SS | 1.111 ns, 5% OCV, 33 ps uncertainty | +12.2 ps, all modes | sign-off, partition of `556a5d9` | met |
+| hold, partition, every corner | no violation, 8 ps uncertainty | +14.6 ps | sign-off, partition of `556a5d9` | met |
+| partition die area | at most 10,870 um2 (127.386 x 85.32 um) | 10,892 um2 (127.656 x 85.32 um) | sign-off, partition of `556a5d9` | missed; outline frozen in the floorplan since `cb01350` |
+| core clock, top, setup | as the partition | +2.0 ps at SS after the threshold-swap ECO | sign-off, run E, `13f5588` | met |
+| hold, top | no violation | -17.0 ps at SS, -4.7 ps at TT, -13.1 ps at FF, stream inputs | sign-off, run E, `13f5588` | missed |
+| port registers, top | within 55.6 ps of the mean arrival | every corner | sign-off's clocks, run E | met |
+| clock-pin slew at TT | at most 60 ps | passes | sign-off's clocks, run E | met |
+| slew and capacitance | Liberty's limits | partition clean; top: 3 pins at 329.5 ps against 320 ps at SS | sign-off, `556a5d9` and run E | missed at the top |
+| top die area | at most 121,000 um2 | 121,000 um2 (550 x 220 um) | floorplan, run E | met |
+| partition utilization | 56%, within 3 points | 55.3% | sign-off's cell and core areas, `556a5d9` | met |
+| SLVT share | at most 32% per level | partition 3.4%, top 0.5% | `make vt-mix`, partition of `7015570`, run E | met |
+| static IR drop at the workload's power | 0.6% partition, 1.8% top | partition 0.52%; top 0.87% fed along every M9 strap | sign-off, `556a5d9` and run E | met, but see the next row; the top is fed at its bumps since `4820cf9` |
+| static IR drop at 1.25 times full load | 3% per rail, both levels added | VDD 3.88%, VSS 5.14% at 365 mW (estimate) | `make ir-full-load`, run E and the partition of `7015570` | missed |
+| DRC and LVS | clean | partition clean; top fails where run E's ECO dropped the router's patches | sign-off, `556a5d9` and run E | missed at the top |
+| scan shift | every chain shifts | partition 8 chains, top 72 chains | `make scan-shift-partition` on `556a5d9`, `make scan-shift-top` on run E | met |
+| four-state reset | no unknown control output | 0 unknown samples | `make xcheck-partition` on `556a5d9`, `make xcheck-top` on run E | met |
+| memory BIST | passes, fails on an injected fault | passes on the final netlists, a stuck bit in every partition flagged | sign-off's gatesim, `556a5d9` and run E | met |
+| idle standard-cell power | at most 15% of full load | 3.8% | `make power-ratio`, run E | met |
+| partial-load power, two partitions | at most 40% of full load | 26.3% | `make power-ratio`, run E | met |
+| SRAM enables only on accessing cycles | by rule | no enable without an access in the workload, idle and partial runs (10,120 read enables in idle, 32 fewer than before the fix) | `make sram-enables POWER_STAGE=place` on the placed netlists of the partition of `556a5d9` and run F | met on placed netlists; final netlists not yet run |
+| channels between partitions | at most 10 um | 9.99 um | `make channels`, run E | met |
+| flat timing | no violation across the levels | hold misses as above; -44.3 ps at SS on 5 scan_in paths in func and bist | `make flat-timing`, run E | missed; scan_in is timed for hold only in func and bist since `a71c452` |
+| size | 32,300 cells per partition, 17,200 of the top's own | 32,371 and 21,733 after synthesis | sign-off's size check (1.5 times, without buffers), `556a5d9` and run E | within sign-off's bar; the top is over its planned size |
 
 ## What is closed and what is open
 
-Closed for the partition: everything that sign-off judges. Its register names survive
-synthesis word by word (`memory -nowiden`), and its slew repair runs again after hold
-repair. The project's scan shift (8 chains of 606 and 607 flops), four-state reset,
-utilization and Vt checks pass on its final netlist and database.
+Closed for the partition: every sign-off check but the die-area goal, on the rebuild of
+`556a5d9`, with the bank's pipeline enables masked by the reset and 20 ps of hold margin.
+Its scan shift (8 chains) and four-state reset pass on that final netlist. The frozen
+outline (`cb01350`) closes the goal: OUTLINE_RESULT
 
-Closed for the top (fourth run, layout of commit `13f5588`): GDS; sign-off's lock, size,
-design, structure, equiv, rtl, bench, gatesim, placement, grid, parasitics, power, ir,
-corners, crossings, coverage, macros, exceptions, constrained, sdc, clocks, mutants and
-levels. Equiv, rtl, gatesim, power, ir and clocks show FAIL in that run only because
-their pending rows from the third run had nothing left to fail, and the rows are removed.
-The project's channels, Vt mix, four-state reset, scan shift (72 chains), power ratios and
-idle check pass. The tree stage now balances the spine at its clock gates, leaves and
-registers without moving any register to another gate (`flow/top_skew.tcl`).
+Closed for the top (run E, layout of `13f5588`): GDS; sign-off's lock, size, design,
+structure, equiv, rtl, bench, gatesim, placement, grid, parasitics, power, ir, corners,
+crossings, coverage, macros, exceptions, constrained, sdc, clocks, mutants and levels;
+the project's channels, Vt mix, four-state reset, scan shift, power ratios and idle check.
 
-Open:
-- Top hold on the stream inputs after detailed routing. The input budgets count from the
-  reference register's early arrival and the first registers capture at their late
-  arrival, so 5% of some 740 ps of clock latency stands against each input path. The
-  hold buffers placed at global route with 20 ps to spare at SS lost that margin to the
-  detailed wires. A hold repair needs new buffers, and at the top any buffer change
-  makes the detailed router redraw every wire (about two hours), so the ECO stage swaps
-  thresholds only, which serves setup.
-- Three scan-enable pins at 329.5 ps against the 320 ps slew limit at SS.
-- Sign-off's routing, DRC and LVS on the layout of commit `13f5588`, whose ECO stage
-  dropped the router's patches. The stage extracts in a session of its own since commit
-  `1e2083a`. The same route rebuilt with it passed sign-off's routing and lvs checks run
-  alone; DRC and a full sign-off run have not been run on it.
-- Flat timing (`make flat-timing`) fails in every session on the same hold misses, and at
-  SS in func and bist on 5 paths from the scan_in ports into the partitions' first scan
-  flops (-44.3 ps), which the partition's timing view passes.
-- One read enable per SRAM in the second cycle of a reset, before the bank queue's count
-  is reset (`make sram-enables`). The fix is a change to the bank's RTL after freeze, with
-  this check as its reason, and has not been made.
+Open, each with its figure in `signoff/pending`:
+- Top hold on the stream inputs. Run E lost up to 46 ps between the global route's
+  estimate and the extracted route. The repair now sees the stream data inputs 30 ps
+  early from global route on (`61dc397`). The top built with it (run F) crashed in its
+  first global-route pass (GRT-0229, a usage underflow of the global router on clock
+  nets with non-default rules); routed again without incremental repair, its hold
+  repairs were undone by each new route (-26.3 ps at SS, -32.6 ps at FF). The tree is
+  built without non-default rules and the incremental repair is back since `e3c9077`.
+  Run F was stopped before detailed routing.
+- Three pins over the slew limit at SS in run E: a scan-enable pin, whose slew rose from
+  243 ps at global route to 330 ps, and two stream inputs whose port wires the detailed
+  router took around a partition on M2 and M3. The last global-route pass keeps a 35%
+  slew margin since `a71c452`; the detours are not addressed.
+- Routing, DRC and LVS on a layout built with the ECO stage of `1e2083a`.
+- Flat timing: run E's hold misses, and the scan inputs, now cut for setup in func and
+  bist with the testbench's check that scan_en stays low (`make scan-en-bad-input`).
+- Static drop at 1.25 times full load: 3.88% and 5.14% against 3%. Strap geometry within
+  the deck's rules takes at most 18% off the top's drop (`runs/ir-full-load.rst`), so the
+  target needs more feed points, a lower full-load power or both.
+- The partition's die area on the layout of `556a5d9`, closed by `cb01350` as above.
 - Five mutants survive sign-off's draw: three that show only in power, which `make
   idle-check` catches on the RTL, and two that no legal input shows.
-- The locked size limits state 52,000 cells for a partition and 30,000 for the top, twice
-  the requirements' estimates; this is listed in `signoff/pending` too.
 
-CI runs on every landing (`bash .ci/run`, 20.1 minutes in a clean clone of commit `1e2083a` with an empty HOME, passed; later commits change only records): sign-off's lock, design, bench,
-mutants and coverage checks on the top, lock, design, bench and coverage on the partition,
-the partition flow through placement with `scripts/check_floorplan.tcl`, and
-`signoff run --early` on both levels.
+RTL freeze was declared at commit `0e3826d`. Since then one RTL change was made, in the
+bank, for the failing SRAM enable check (`runs/bank-reset.rst`).
 
-RTL freeze is declared at commit `0e3826d`. Later RTL changes need a reason from a report, a
-review or a failing test, and are listed in `runs/`. None has been made since.
+CI runs on every landing (`bash .ci/run`): sign-off's lock, design, bench, mutants and
+coverage checks on the top, lock, design, bench and coverage on the partition, the unit
+benches and their bad input, the partition flow through placement with
+`scripts/check_floorplan.tcl`, and `signoff run --early` on both levels. It passed in a
+clean clone of `cb01350` with an empty HOME in 1,541 s, run at low priority beside a
+layout run.
 
 ## Using it
 
@@ -122,8 +115,12 @@ NumPy, and the ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 | `make part-final part-views` | the partition to GDS, netlist, SPEF, abstract and timing views |
 | `make top-final` | the top to GDS on the partition's views |
 | `make congestion-picture` | the top's track-use map from its global route |
-| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks |
-| `make own-checks` | scan shift and four-state reset runs, flat timing, Vt mix, utilization, channels, power ratios, SRAM enables, the idle check |
+| `make signoff` | both levels to GDS, the partition's sign-off beside the top's layout, the top's sign-off beside the layout checks, then flat timing; verdicts and wall time in `build/signoff_run` |
+| `make own-checks` | scan shift and four-state reset runs, flat timing, Vt mix, utilization, channels, power ratios, SRAM enables, the idle check, IR drop at 1.25 times full load |
+| `make ir-full-load` | static drop of each rail at 1.25 times full load on both final layouts (`make ir-full-load-bad-input` shows it failing on half the bumps) |
+| `make views` | the hand-off views of both levels in `build/views`, with the pin order checked (`make views-bad-input` shows the check failing) |
+| `make unit` | the bank and partition unit benches (`make unit-bad-input` runs the bank bench on the frozen bank, which must fail) |
+| `make scan-en-bad-input` | a bench run with a scan_en pulse, which the testbench must report |
 | `make idle-check` | the bench's runs on the RTL with the idle clock-gate and BIST checks bound in |
 | `make function` | sign-off's design, bench, coverage and mutant checks |
 | `make pictures` | the layout pictures in `doc/pictures` from the final databases |
@@ -131,7 +128,9 @@ NumPy, and the ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 
 `build/` holds every result and is never committed. Stages rerun when the content of their
 inputs changes, and each stage hashes only its own section of the settings.
-`NUM_THREADS` (default 4) pins the thread count of each OpenROAD run.
+Layout stages run at the thread counts named in the Makefile (`PART_THREADS` 8, `TOP_THREADS` 8,
+`TOP_ROUTE_THREADS` 12), since placement and routing results depend on them. `NUM_THREADS`
+(default 4) serves the checks and benches.
 
 ## Layout of the repository
 
