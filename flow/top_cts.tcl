@@ -43,10 +43,7 @@ repair_clock_inverters
 # Clusters are kept within 20 um and buffers within 40 um of each other, because
 # the ungated registers lie scattered along the spine and a leaf spanning 100 um
 # of M5 reached 170 ps of slew at TT.
-# The tree gets no non-default rules. The global router's usage of a rule's wider
-# edges underflows when such a net is ripped up during an incremental repair
-# (GRT-0229, usage 65,535), which stopped the global route stage.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_R -apply_ndr none \
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
     -distance_between_buffers 40 -repair_clock_nets -dont_use_dummy_load

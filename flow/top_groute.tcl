@@ -35,9 +35,11 @@ report_tns -digits 1 >> $reports/slack_before_repair_$pass.txt
 report_worst_slack -min -digits 1 >> $reports/slack_before_repair_$pass.txt
 
 # repair on routed estimates
+# Buffer removal is left out of every setup repair: in the incremental route it
+# stopped the first pass in its first move with GRT-0229 (an edge usage of 65,535).
 if {$pass eq "first"} {
     set design_margins {}
-    set setup_moves {}
+    set setup_moves -skip_buffer_removal
 } else {
     set design_margins {-slew_margin 35 -cap_margin 20}
     set setup_moves -skip_buffer_removal

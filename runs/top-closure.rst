@@ -314,9 +314,36 @@ times the scan enable at the functional period, which none of sign-off's modes d
 (func and bist hold it constant, shift runs at 10 ns), and the slew repair's buffers on it
 cost that path 75 ps. Run F was stopped before detailed routing.
 
-The tree is now built without non-default rules (``-apply_ndr none``) and the repair
-passes use the incremental route again (``e3c9077``). A trial of that tree and the first
-pass on run F's placement is recorded below.
+A router fault in the accounting of non-default rules on rip-up is known, so the tree was
+built again from run F's placement without rules (``-apply_ndr none``, 0 nets with a rule)
+and the first pass run with the incremental route. It stopped in the same first move at
+the same gcell (731, 179), so the rules were not the cause. With buffer removal left out
+of the setup repair (``-skip_buffer_removal``, which the last pass already used), the
+incremental first pass ran through:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first pass, trial
+     - setup SS (ps)
+     - hold SS (ps)
+   * - after repair_design
+     - -78.5
+     -
+   * - after the setup repair, on its own estimate
+     - -54.7
+     -
+   * - after the hold repair (295 buffers), on its own estimate
+     -
+     - +20.1
+   * - after the incremental route's end
+     - -62.6
+     - -30.8
+
+So the incremental route no longer stops, but it too undoes about 50 ps of the hold
+repair, where run E's first pass ended at -5.7 ps. The cause was not found. The flow now
+leaves buffer removal out of every setup repair and keeps the tree's rules; that
+combination has not been run.
 
 Open
 ----

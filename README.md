@@ -76,9 +76,11 @@ Open, each with its figure in `signoff/pending`:
   early from global route on (`61dc397`). The top built with it (run F) crashed in its
   first global-route pass (GRT-0229, a usage underflow of the global router on clock
   nets with non-default rules); routed again without incremental repair, its hold
-  repairs were undone by each new route (-26.3 ps at SS, -32.6 ps at FF). The tree is
-  built without non-default rules and the incremental repair is back since `e3c9077`.
-  Run F was stopped before detailed routing.
+  repairs were undone by each new route (-26.3 ps at SS, -32.6 ps at FF), and it was
+  stopped before detailed routing. A trial found buffer removal in the setup repair to
+  trigger the fault; without it the incremental route runs, but still undid about 50 ps
+  of the hold repair. The flow leaves buffer removal out since the commit after `f3819d4`.
+  Why the routes undo the repair is not yet known.
 - Three pins over the slew limit at SS in run E: a scan-enable pin, whose slew rose from
   243 ps at global route to 330 ps, and two stream inputs whose port wires the detailed
   router took around a partition on M2 and M3. The last global-route pass keeps a 35%
