@@ -465,101 +465,50 @@ sources is (release run).
 Views
 -----
 
-The partition's views are needed only to time or verify the top again, and
-the top is built and signed off against them.
+``make views`` writes the hand-off views of both levels into ``build/views/LEVEL/``
+from the final databases, where ``LEVEL`` is ``spmv_top`` or ``spmv_partition``. The
+partition's views are needed only to time or verify the top again, and the top is built
+and signed off against them. Every view of a release carries the commit that built its
+layout, which is (release run).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 42 24
+   :widths: 24 40 36
 
    * - view
-     - level
      - file
-     - built from commit
-   * - GDS, partitions merged
-     - top
-     - ``build/spmv_top/final.gds``
-     - (release run)
+     - note
    * - GDS
-     - partition
-     - ``build/spmv_partition/final.gds``
-     - (release run)
+     - ``LEVEL.gds``
+     - the top's holds the partition's layout
    * - LEF abstract
-     - top
-     - (release run)
-     - (release run)
-   * - LEF abstract
-     - partition
-     - ``build/spmv_partition/spmv_partition.lef``
-     - (release run)
-   * - Liberty SS
-     - top
-     - (release run)
-     - (release run)
-   * - Liberty TT
-     - top
-     - (release run)
-     - (release run)
-   * - Liberty FF
-     - top
-     - (release run)
-     - (release run)
-   * - Liberty SS
-     - partition
-     - ``build/spmv_partition/spmv_partition_ss.lib``
-     - (release run)
-   * - Liberty TT
-     - partition
-     - ``build/spmv_partition/spmv_partition_tt.lib``
-     - (release run)
-   * - Liberty FF
-     - partition
-     - ``build/spmv_partition/spmv_partition_ff.lib``
-     - (release run)
+     - ``LEVEL.lef``
+     - size, pins by layer, blockages, VDD and VSS pins
+   * - Liberty
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - each written in a session of its own, without a driving cell on the inputs
+   * - SPEF
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - one extraction a session; the kit has one set of rules, so the three agree
    * - Verilog netlist
-     - top
-     - ``build/spmv_top/final.v``
-     - (release run)
-   * - Verilog netlist
-     - partition
-     - ``build/spmv_partition/final.v``
-     - (release run)
-   * - SPEF SS
-     - top
-     - (release run)
-     - (release run)
-   * - SPEF TT
-     - top
-     - (release run)
-     - (release run)
-   * - SPEF FF
-     - top
-     - (release run)
-     - (release run)
-   * - SPEF SS, TT, FF
-     - partition
-     - (release run)
-     - (release run)
-   * - SDC ``func``
-     - top
-     - (release run)
-     - (release run)
-   * - SDC ``shift``
-     - top
-     - (release run)
-     - (release run)
-   * - SDC ``bist``
-     - top
-     - (release run)
-     - (release run)
+     - ``LEVEL.v``
+     - without taps and fill
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_bist.sdc``
+     - written by OpenSTA with numbers in every budget, each exception under its reason
    * - pin order
-     - top
-     - ``flow/spmv_top.pins``
-     - (release run)
-   * - pin order
-     - partition
-     - ``flow/spmv_partition.pins``
-     - (release run)
+     - ``flow/spmv_top.pins``, ``flow/spmv_partition.pins``
+     - committed; ``make views`` fails when a LEF's pins differ
+
+The kit ships no layout for ``fakeregfile_128x64``. Both GDS files hold an empty
+structure of that name at every SRAM position, 4 in the partition and 32 in the top,
+and the chip's stream-out must replace it with the memory's layout.
+
+The top's Liberty has no arcs for the AXI4-Lite ports and ``sts_irq``, because their
+clocks, ``aclk`` and the forwarded ``s_axil_aclk``, are not defined on input ports. The
+chip times that interface from the budgets above, counted from ``s_axil_aclk`` at its
+pin. The hand-off SDC picks one reference register per clock for all three corners,
+where sign-off picks one per corner.
 
 The partition's abstract has every signal pin on its north edge on M5, blocks
 M1 to M6 over its outline, and takes its 16 VDD and 16 VSS M6 straps as supply

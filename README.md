@@ -79,7 +79,7 @@ Open, each with its figure in `signoff/pending`:
   repairs were undone by each new route (-26.3 ps at SS, -32.6 ps at FF), and it was
   stopped before detailed routing. A trial found buffer removal in the setup repair to
   trigger the fault; without it the incremental route runs, but still undid about 50 ps
-  of the hold repair. The flow leaves buffer removal out since the commit after `f3819d4`.
+  of the hold repair. The flow leaves buffer removal out since `43e682c`.
   Why the routes undo the repair is not yet known.
 - Three pins over the slew limit at SS in run E: a scan-enable pin, whose slew rose from
   243 ps at global route to 330 ps, and two stream inputs whose port wires the detailed
