@@ -54,8 +54,16 @@ set site_width 0.054
 set row_pair [expr {2 * $row_height}]
 set height [expr {round(sqrt($core_area / $aspect_ratio) / $row_pair) * $row_pair}]
 set width [expr {round($core_area / $height / $site_width) * $site_width}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um at the utilization" \
     $cell_area $macro_area $width $height]
+
+# The outline is frozen with the RTL, so the core keeps it once given, and the
+# utilization follows the netlist.
+if {[info exists core_size]} {
+    lassign $core_size width height
+    puts [format "floorplan: core %.3f x %.3f um as frozen, utilization %.1f%%" $width $height \
+        [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
+}
 
 # The core stands one row inside the die, because pdngen drops the vias of rails
 # that lie on the die edge. SRAMs and pins sit on the die edge itself.

@@ -6,6 +6,7 @@ set synth_vt {RVT}
 set utilization 0.56
 set aspect_ratio 1.5
 set cell_growth 1.08
+set core_size {126.846 84.780}
 set macro_orientations {MY R0 MY R0}
 set macro_halo 2.0
 set pin_edge north
