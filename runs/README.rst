@@ -305,6 +305,16 @@ Runs
      - clean
      - 4,841 cell area, die 10,892 (goal 10,870 missed)
      - bank-reset
+   * - partition-reset-2
+     - partition
+     - GDS and full sign-off, SIGNOFF PASS
+     - +14.7
+     - 0
+     - +16.8
+     - 0
+     - clean
+     - 4,834 cell area, die 10,868.6
+     - bank-reset
    * - top-closure-F
      - top
      - global route, stopped

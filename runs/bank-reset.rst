@@ -50,7 +50,7 @@ The rebuilt partition (layout of ``556a5d9``) passed every sign-off check but it
 die-area goal: setup +12.2 ps and hold +14.6 ps, against +20.7 and +1.9 ps before the
 change. Its floorplan had sized the core from the netlist, whose 32,371 cells (against
 32,264) gave a die of 127.656 x 85.32 um (10,892 um2, the goal is 10,870). The floorplan
-keeps the frozen outline since ``cb01350``.
+keeps the frozen outline since ``4b81460``.
 
 .. code-block:: text
 
@@ -96,4 +96,23 @@ netlist.
    * - read enables without an access, three runs
      - 96 (final netlists)
      - 0 (placed netlists)
+
+Frozen outline
+--------------
+
+The partition was built once more with the frozen outline, in a folder of its own from
+synthesis on (the same netlist), by the partition scripts of ``4b81460``. The floorplan
+reports the fixed core and the utilization that follows:
+
+.. code-block:: text
+
+   floorplan: cells 4487.0 um2, macros 1123.6 um2, core 127.116 x 84.780 um at the utilization
+   floorplan: core 126.846 x 84.780 um as frozen, utilization 52.2%
+   floorplan: taps 43.3 um2, utilization now 52.6%, after growth 55.9%
+
+``signoff run signoff/spmv_partition.toml -j 4`` on it ended in ``SIGNOFF PASS
+spmv_partition: 29 passed``: setup +14.7 ps, hold +16.8 ps, die 10,868.6 um2, static drop
+0.49% at 22.6 mW. The project's scan shift (8 chains) and four-state reset (0 unknown
+samples) pass on its final netlist. It was not recorded with ``--record``, so
+``signoff.csv`` still holds the earlier partition's figures.
 

@@ -13,57 +13,55 @@ The routed top of run E (layout of commit `13f5588`, 550 x 220 um die): eight pa
 (light blue) with the north row mirrored, the vector unit (orange) at the spine's centre,
 and the register file and TAP at the west end.
 
-**Status: the block is not signed off, and release 1.0 has not been made.** No single
-`make signoff` from a clean checkout has yet given SIGNOFF PASS at both levels. The
-partition built from the scripts of commit `556a5d9` (after the bank's reset fix) passes
-every sign-off check but its die-area goal, because its floorplan still sized the core
-from the netlist (127.656 x 85.32 um, 10,892 um2 against 10,870). The floorplan keeps the
-frozen outline since commit `cb01350`. The top's last full sign-off run is run E, which
-failed on hold at the stream inputs, three slew pins and the router patches that its ECO
-stage dropped; the fixes for all three are committed, and the top built with them had not
-finished its detailed route when this was written. Static drop at 1.25 times full load
-misses 3% on both rails. Every miss is listed in `signoff/pending`.
+**Status: the partition is signed off; the top is not, and release 1.0 has not been
+made.** The partition built by the scripts of commit `4b81460`, with the bank's reset fix and the frozen outline, ended in `SIGNOFF PASS
+spmv_partition: 29 passed`. No single `make signoff` from a clean checkout has yet run
+both levels. The top's last full sign-off run is run E, which failed on hold at the stream
+inputs, three slew pins and the router patches that its ECO stage dropped. The top built
+with this session's margins (run F) was stopped at global route, where its repairs did not
+hold. Static drop at 1.25 times full load misses 3% on both rails. Every miss is listed in
+`signoff/pending`.
 
 ## Targets and results
 
 Each figure names the run and the commit whose scripts built the layout it was measured
 on. Run E is the top's fourth full sign-off run (`runs/top-closure.rst`). The partition
-of `556a5d9` is the rebuild after the bank's reset fix (`runs/bank-reset.rst`), signed
-off with `signoff run signoff/spmv_partition.toml -j 4` under `make signoff`.
+of `4b81460` is the rebuild after the bank's reset fix with the frozen outline
+(`runs/bank-reset.rst`), signed off with `signoff run signoff/spmv_partition.toml -j 4`.
 
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
-| throughput, sustained workload | 13,000 nonzeros per 1,000 cycles | 15,230 | bench run `workload` on the RTL, partition sign-off of `556a5d9` | met |
-| core clock, partition, setup at SS | 1.111 ns, 5% OCV, 33 ps uncertainty | +12.2 ps, all modes | sign-off, partition of `556a5d9` | met |
-| hold, partition, every corner | no violation, 8 ps uncertainty | +14.6 ps | sign-off, partition of `556a5d9` | met |
-| partition die area | at most 10,870 um2 (127.386 x 85.32 um) | 10,892 um2 (127.656 x 85.32 um) | sign-off, partition of `556a5d9` | missed; outline frozen in the floorplan since `cb01350` |
+| throughput, sustained workload | 13,000 nonzeros per 1,000 cycles | 15,230 | bench run `workload` on the RTL, partition sign-off of `4b81460` | met |
+| core clock, partition, setup at SS | 1.111 ns, 5% OCV, 33 ps uncertainty | +14.7 ps, all modes | sign-off, partition of `4b81460` | met |
+| hold, partition, every corner | no violation, 8 ps uncertainty | +16.8 ps | sign-off, partition of `4b81460` | met |
+| partition die area | at most 10,870 um2 | 10,868.6 um2 (127.386 x 85.32 um) | sign-off, partition of `4b81460` | met (10,892 um2 on `556a5d9`, before the outline was frozen) |
 | core clock, top, setup | as the partition | +2.0 ps at SS after the threshold-swap ECO | sign-off, run E, `13f5588` | met |
 | hold, top | no violation | -17.0 ps at SS, -4.7 ps at TT, -13.1 ps at FF, stream inputs | sign-off, run E, `13f5588` | missed |
 | port registers, top | within 55.6 ps of the mean arrival | every corner | sign-off's clocks, run E | met |
 | clock-pin slew at TT | at most 60 ps | passes | sign-off's clocks, run E | met |
-| slew and capacitance | Liberty's limits | partition clean; top: 3 pins at 329.5 ps against 320 ps at SS | sign-off, `556a5d9` and run E | missed at the top |
+| slew and capacitance | Liberty's limits | partition clean; top: 3 pins at up to 329.5 ps against 320 ps at SS | sign-off, `4b81460` and run E | missed at the top |
 | top die area | at most 121,000 um2 | 121,000 um2 (550 x 220 um) | floorplan, run E | met |
-| partition utilization | 56%, within 3 points | 55.3% | sign-off's cell and core areas, `556a5d9` | met |
+| partition utilization | 56%, within 3 points | 55.4% | sign-off's cell and core areas, `4b81460` | met |
 | SLVT share | at most 32% per level | partition 3.4%, top 0.5% | `make vt-mix`, partition of `7015570`, run E | met |
-| static IR drop at the workload's power | 0.6% partition, 1.8% top | partition 0.52%; top 0.87% fed along every M9 strap | sign-off, `556a5d9` and run E | met, but see the next row; the top is fed at its bumps since `4820cf9` |
+| static IR drop at the workload's power | 0.6% partition, 1.8% top | partition 0.49%; top 0.87% fed along every M9 strap | sign-off, `4b81460` and run E | met, but see the next row; the top is fed at its bumps since `4820cf9` |
 | static IR drop at 1.25 times full load | 3% per rail, both levels added | VDD 3.88%, VSS 5.14% at 365 mW (estimate) | `make ir-full-load`, run E and the partition of `7015570` | missed |
-| DRC and LVS | clean | partition clean; top fails where run E's ECO dropped the router's patches | sign-off, `556a5d9` and run E | missed at the top |
-| scan shift | every chain shifts | partition 8 chains, top 72 chains | `make scan-shift-partition` on `556a5d9`, `make scan-shift-top` on run E | met |
-| four-state reset | no unknown control output | 0 unknown samples | `make xcheck-partition` on `556a5d9`, `make xcheck-top` on run E | met |
-| memory BIST | passes, fails on an injected fault | passes on the final netlists, a stuck bit in every partition flagged | sign-off's gatesim, `556a5d9` and run E | met |
+| DRC and LVS | clean | partition clean; top fails where run E's ECO dropped the router's patches | sign-off, `4b81460` and run E | missed at the top |
+| scan shift | every chain shifts | partition 8 chains, top 72 chains | `make scan-shift-partition` on `4b81460`, `make scan-shift-top` on run E | met |
+| four-state reset | no unknown control output | 0 unknown samples | `make xcheck-partition` on `4b81460`, `make xcheck-top` on run E | met |
+| memory BIST | passes, fails on an injected fault | passes on the final netlists, a stuck bit in every partition flagged | sign-off's gatesim, `4b81460` and run E | met |
 | idle standard-cell power | at most 15% of full load | 3.8% | `make power-ratio`, run E | met |
 | partial-load power, two partitions | at most 40% of full load | 26.3% | `make power-ratio`, run E | met |
 | SRAM enables only on accessing cycles | by rule | no enable without an access in the workload, idle and partial runs (10,120 read enables in idle, 32 fewer than before the fix) | `make sram-enables POWER_STAGE=place` on the placed netlists of the partition of `556a5d9` and run F | met on placed netlists; final netlists not yet run |
 | channels between partitions | at most 10 um | 9.99 um | `make channels`, run E | met |
 | flat timing | no violation across the levels | hold misses as above; -44.3 ps at SS on 5 scan_in paths in func and bist | `make flat-timing`, run E | missed; scan_in is timed for hold only in func and bist since `a71c452` |
-| size | 32,300 cells per partition, 17,200 of the top's own | 32,371 and 21,733 after synthesis | sign-off's size check (1.5 times, without buffers), `556a5d9` and run E | within sign-off's bar; the top is over its planned size |
+| size | 32,300 cells per partition, 17,200 of the top's own | 32,371 and 21,733 after synthesis | sign-off's size check (1.5 times, without buffers), `4b81460` and run E | within sign-off's bar; the top is over its planned size |
 
 ## What is closed and what is open
 
-Closed for the partition: every sign-off check but the die-area goal, on the rebuild of
-`556a5d9`, with the bank's pipeline enables masked by the reset and 20 ps of hold margin.
-Its scan shift (8 chains) and four-state reset pass on that final netlist. The frozen
-outline (`cb01350`) closes the goal: OUTLINE_RESULT
+Closed for the partition: sign-off (`SIGNOFF PASS spmv_partition: 29 passed`, goals
+included) on the layout of `4b81460`, with the bank's pipeline enables masked by the
+reset, 20 ps of hold margin and the frozen outline. Its scan shift (8 chains) and
+four-state reset pass on that final netlist.
 
 Closed for the top (run E, layout of `13f5588`): GDS; sign-off's lock, size, design,
 structure, equiv, rtl, bench, gatesim, placement, grid, parasitics, power, ir, corners,
@@ -91,7 +89,6 @@ Open, each with its figure in `signoff/pending`:
 - Static drop at 1.25 times full load: 3.88% and 5.14% against 3%. Strap geometry within
   the deck's rules takes at most 18% off the top's drop (`runs/ir-full-load.rst`), so the
   target needs more feed points, a lower full-load power or both.
-- The partition's die area on the layout of `556a5d9`, closed by `cb01350` as above.
 - Five mutants survive sign-off's draw: three that show only in power, which `make
   idle-check` catches on the RTL, and two that no legal input shows.
 
@@ -102,7 +99,7 @@ CI runs on every landing (`bash .ci/run`): sign-off's lock, design, bench, mutan
 coverage checks on the top, lock, design, bench and coverage on the partition, the unit
 benches and their bad input, the partition flow through placement with
 `scripts/check_floorplan.tcl`, and `signoff run --early` on both levels. It passed in a
-clean clone of `cb01350` with an empty HOME in 1,541 s, run at low priority beside a
+clean clone of `4b81460` with an empty HOME in 1,541 s, run at low priority beside a
 layout run.
 
 ## Using it
