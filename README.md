@@ -11,7 +11,10 @@ the SS corner with the team's own Yosys and OpenROAD scripts, driven by make.
 
 The routed top of run E (layout of commit `13f5588`, 550 x 220 um die): eight partitions
 (light blue) with the north row mirrored, the vector unit (orange) at the spine's centre,
-and the register file and TAP at the west end.
+and the register file and TAP at the west end. The signed-off partition of `4b81460` is
+drawn in `doc/pictures/spmv_partition_final.png` (`make pictures`): the four SRAMs (black)
+on the south edge, the banks (blue) against their pin edges, the multipliers (orange) and
+the column stage (green) under the stream ports on the north edge.
 
 **Status: the partition is signed off; the top is not, and release 1.0 has not been
 made.** The partition built by the scripts of commit `4b81460`, with the bank's reset fix and the frozen outline, ended in `SIGNOFF PASS
