@@ -147,6 +147,10 @@ above the planned size. Sign-off's size check leaves buffers and ties out and
 allows 1.5 times the planned size, so it compares 29,448 partition cells with
 48,450 and 20,223 top cells with 25,800.
 
+The bank's reset fix after RTL freeze (run record SRAM read enable in reset)
+brought the partition to 32,371 cells after synthesis, 71 over the planned
+size and within sign-off's bar.
+
 Scan and hold repair are not in these counts. The scan swap replaces each
 flip-flop with its scan twin, and the partition's hold repair placed 1,087
 buffers at layout (run record Partition clock tree, routing and sign-off).
