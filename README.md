@@ -17,13 +17,13 @@ on the south edge, the banks (blue) against their pin edges, the multipliers (or
 the column stage (green) under the stream ports on the north edge.
 
 **Status: the partition is signed off; the top is not, and release 1.0 has not been
-made.** The partition built by the scripts of commit `4b81460`, with the bank's reset fix and the frozen outline, ended in `SIGNOFF PASS
-spmv_partition: 29 passed`. No single `make signoff` from a clean checkout has yet run
-both levels. The top's last full sign-off run is run E, which failed on hold at the stream
-inputs, three slew pins and the router patches that its ECO stage dropped. The top built
-with this session's margins (run F) was stopped at global route, where its repairs did not
-hold. Static drop at 1.25 times full load misses 3% on both rails. Every miss is listed in
-`signoff/pending`.
+made.** The partition built by the scripts of commit `4b81460`, with the bank's reset fix
+and the frozen outline, ended in `SIGNOFF PASS spmv_partition: 29 passed`. No single `make
+signoff` from a clean checkout has yet run both levels. The top's last full sign-off run
+is run E, which failed on hold at the stream inputs, three slew pins and the router
+patches that its ECO stage dropped. The top built with the new margins (run F) was
+stopped at global route, where its repairs did not hold. Static drop at 1.25 times full
+load misses 3% on both rails. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -75,8 +75,7 @@ Open, each with its figure in `signoff/pending`:
 - Top hold on the stream inputs. Run E lost up to 46 ps between the global route's
   estimate and the extracted route. The repair now sees the stream data inputs 30 ps
   early from global route on (`61dc397`). The top built with it (run F) crashed in its
-  first global-route pass (GRT-0229, a usage underflow of the global router on clock
-  nets with non-default rules); routed again without incremental repair, its hold
+  first global-route pass (GRT-0229, a usage underflow of the global router); routed again without incremental repair, its hold
   repairs were undone by each new route (-26.3 ps at SS, -32.6 ps at FF), and it was
   stopped before detailed routing. A trial found buffer removal in the setup repair to
   trigger the fault; without it the incremental route runs, but still undid about 50 ps
@@ -102,8 +101,8 @@ CI runs on every landing (`bash .ci/run`): sign-off's lock, design, bench, mutan
 coverage checks on the top, lock, design, bench and coverage on the partition, the unit
 benches and their bad input, the partition flow through placement with
 `scripts/check_floorplan.tcl`, and `signoff run --early` on both levels. It passed in a
-clean clone of `4b81460` with an empty HOME in 1,541 s, run at low priority beside a
-layout run.
+clean clone of `1e192e3` with an empty HOME in 1,649 s (27.5 minutes, over the 20 aimed
+at). Later commits change only documents and the picture.
 
 ## Using it
 
