@@ -275,11 +275,12 @@ Run F's first global-route pass stopped in its first setup move:
 
    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (731, 179) usage=65535 limit=3400
 
-The global router keeps no record of which net paid the surcharge on a non-default
-rule's edges and refunds a different amount on rip-up, so the usage underflows during
-incremental repair. The tree had given 190 clock nets a rule. Run F was first continued
-with the repair on the first route's estimates and the whole top routed again after it.
-Each new route undid the repair it followed:
+A fault of the global router in its accounting of non-default rules on rip-up was
+suspected first, since the tree had given 190 clock nets a rule. Run F was continued with
+the repair on the first route's estimates and the whole top routed again after it. The
+figures below are the repair sessions' own, with the 30 ps margin on the stream data
+inputs counted, so a stream endpoint at -30 ps there is at 0 ps against its budget. Each
+new route took back much of the repair it followed:
 
 .. list-table::
    :header-rows: 1
@@ -308,6 +309,10 @@ Each new route undid the repair it followed:
      - -75.0
      - +14.9
      -
+
+The flow's check at the end of the stage, in sessions of its own with the budgets
+alone, read setup -51.5 ps at SS (func), and hold +7.1 ps at SS, -8.6 ps at TT and -4.4
+ps at FF, against run E's +11.7 ps at SS and +5.2 ps at FF at the same point.
 
 The worst setup path after the last pass is ``scan_en`` into ``u_part7``. The flow's SDC
 times the scan enable at the functional period, which none of sign-off's modes does
@@ -340,8 +345,10 @@ incremental first pass ran through:
      - -62.6
      - -30.8
 
-So the incremental route no longer stops, but it too undoes about 50 ps of the hold
-repair, where run E's first pass ended at -5.7 ps. The cause was not found. The flow now
+The hold figures count the 30 ps margin. Read afresh with the budgets alone, the same
+database's worst hold at SS was -0.8 ps, on a stream endpoint
+(``u_vec_unit.entry[3].beat[26]``), so the route took about 50 ps from the repair's
+estimate there. The cause was not found. The flow now
 leaves buffer removal out of every setup repair and keeps the tree's rules; that
 combination has not been run.
 
@@ -349,7 +356,8 @@ Open
 ----
 
 - A global route whose repairs survive: the incremental router fails on this top
-  (GRT-0229, see run F), and a full reroute after each repair undoes it.
+  (GRT-0229 without buffer removal left out, see run F), and the route after each
+  repair takes back up to 50 ps of it on the stream inputs.
 - Hold on the stream inputs after detailed routing (run E), with the margin of run F not
   yet routed.
 - The flow's SDC times scan_en at the functional period, which costs repair effort on a
