@@ -73,15 +73,16 @@ the project's channels, Vt mix, four-state reset, scan shift, power ratios and i
 
 Open, each with its figure in `signoff/pending`:
 - Top hold on the stream inputs. Run E lost up to 46 ps between the global route's
-  estimate and the extracted route. The repair now sees the stream data inputs 30 ps
-  early from global route on (`61dc397`). The top built with it (run F) crashed in its
-  first global-route pass (GRT-0229, a usage underflow of the global router); routed again without incremental repair, its hold
-  repairs lost much to each new route (-26.3 ps at SS and -32.6 ps at FF, counting the
-  30 ps margin). It was stopped before detailed routing; at the end of global route the
-  flow's check read hold +7.1 ps at SS, -8.6 ps at TT and -4.4 ps at FF. A trial found buffer removal in
-  the setup repair to trigger the fault; without it the incremental route runs, but
-  still took about 50 ps from the hold repair on a stream endpoint. The flow leaves buffer removal out since `43e682c`.
-  Why the routes undo the repair is not yet known.
+  estimate and the extracted route. The repair now sees the stream data inputs 30 ps early
+  from global route on (`61dc397`). The top built with it (run F) crashed in its first
+  global-route pass (GRT-0229, a usage underflow of the global router); routed again
+  without incremental repair, its hold repairs lost much to each new route (-26.3 ps at SS
+  and -32.6 ps at FF, counting the 30 ps margin). It was stopped before detailed routing;
+  at the end of global route the flow's check read hold +7.1 ps at SS, -8.6 ps at TT and
+  -4.4 ps at FF. A trial found buffer removal in the setup repair to trigger the fault;
+  without it the incremental route runs, but still took about 50 ps from the hold repair
+  on a stream endpoint. The flow leaves buffer removal out since `43e682c`. Why the routes
+  take back the repair is not yet known.
 - Three pins over the slew limit at SS in run E: a scan-enable pin, whose slew rose from
   243 ps at global route to 330 ps, and two stream inputs whose port wires the detailed
   router took around a partition on M2 and M3. The last global-route pass keeps a 35%
