@@ -349,8 +349,11 @@ The hold figures count the 30 ps margin. Read afresh with the budgets alone, the
 database's worst hold at SS was -0.8 ps, on a stream endpoint
 (``u_vec_unit.entry[3].beat[26]``), so the route took about 50 ps from the repair's
 estimate there. The cause was not found. The flow now
-leaves buffer removal out of every setup repair and keeps the tree's rules; that
-combination has not been run.
+leaves buffer removal out of every setup repair and keeps the tree's rules. Run G
+(scripts of ``d9932c4``, on the signed-off partition of ``4b81460``) ran that combination
+through its first pass without the fault: setup -55.2 ps at SS (``u_vec_unit.reader[0]``
+into ``element_data``) and hold -33.9 ps counting the 30 ps margin, after -86.1 ps of
+setup at the end of the tree stage. It was still in global route when this was written.
 
 Open
 ----
