@@ -81,9 +81,8 @@ Open, each with its figure in `signoff/pending`:
   at the end of global route the flow's check read hold +7.1 ps at SS, -8.6 ps at TT and
   -4.4 ps at FF. A trial found buffer removal in the setup repair to trigger the fault;
   without it the incremental route runs, but still took about 50 ps from the hold repair
-  on a stream endpoint. The flow leaves buffer removal out since `43e682c`, and run G's first pass ran through
-  with it. Why the routes
-  take back the repair is not yet known.
+  on a stream endpoint. The flow leaves buffer removal out since `43e682c`, and run G's
+  first pass ran through with it. Why the routes take back the repair is not yet known.
 - Three pins over the slew limit at SS in run E: a scan-enable pin, whose slew rose from
   243 ps at global route to 330 ps, and two stream inputs whose port wires the detailed
   router took around a partition on M2 and M3. The last global-route pass keeps a 35%
