@@ -114,7 +114,7 @@ NumPy, and the ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 
 | command | does |
 |---|---|
-| `bash .ci/run` | the test command of every landing (`make ci`) |
+| `bash .ci/run` | the test command of every landing (`make -j2 --output-sync=target ci`: the function checks beside the partition build) |
 | `make part-final part-views` | the partition to GDS, netlist, SPEF, abstract and timing views |
 | `make top-final` | the top to GDS on the partition's views |
 | `make congestion-picture` | the top's track-use map from its global route |
