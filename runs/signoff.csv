@@ -10,19 +10,19 @@ spmv_partition,bench_partial_end_ns,4341
 spmv_partition,bench_partial_start_ns,182
 spmv_partition,bench_workload_end_ns,3824
 spmv_partition,bench_workload_start_ns,232
-spmv_partition,cell_area_um2,4765.01
+spmv_partition,cell_area_um2,4833.96
 spmv_partition,core_area_um2,10754
 spmv_partition,die_area_um2,10868.6
 spmv_partition,excepted_endpoints,6
 spmv_partition,exceptions,9
-spmv_partition,hold_slack_ns,0.001928
+spmv_partition,hold_slack_ns,0.016831
 spmv_partition,max_delays_ns,1.111
 spmv_partition,period_ns,1.111
-spmv_partition,power_mw,22.556
-spmv_partition,setup_slack_ns,0.020719
-spmv_partition,synth_cells,32264
+spmv_partition,power_mw,22.6029
+spmv_partition,setup_slack_ns,0.014701
+spmv_partition,synth_cells,32371
 spmv_partition,timed_endpoints,31152
-spmv_partition,wire_length_um,176954
+spmv_partition,wire_length_um,177964
 spmv_top,bench_bank_products_per_kcycle,1002
 spmv_top,bench_cycles,4188
 spmv_top,bench_idle_end_ns,4913
