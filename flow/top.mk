@@ -27,7 +27,7 @@ define top_check
 	cat $(2)/check_*_*.txt | grep ' wns '; exit $$status
 endef
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-eco top-final top-clocks top-clean
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-eco top-hold-eco top-final top-clocks top-clean
 
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
@@ -37,6 +37,7 @@ top-cts: $(TOP_DIR)/cts.odb
 top-groute: $(TOP_DIR)/groute.odb
 top-route: $(TOP_DIR)/route.odb
 top-eco: $(TOP_DIR)/eco.odb
+top-hold-eco: $(TOP_DIR)/eco_hold.odb
 top-final: $(TOP_DIR)/final.gds
 top-clocks: $(TOP_DIR)/clocks.done
 
@@ -108,13 +109,27 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 
 # the last setup misses, by threshold swaps on the routed database
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
-	$(call stamp,$< flow/top_eco.tcl flow/asap7.tcl $(TOP_SDC) $(TOP_PARTITION_LIB))
+	$(call stamp,$< flow/top_eco.tcl flow/asap7.tcl $(TOP_SDC) constraints/$(TOP)_func.sdc $(TOP_PARTITION_LIB))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	$(TOP_ENV) ECO_PASS=extract $(TOP_ROUTE_OPENROAD) -log $(TOP_DIR)/eco_extract.log flow/top_eco.tcl
 	$(TOP_ENV) ECO_PASS=swap $(TOP_ROUTE_OPENROAD) -log $(TOP_DIR)/eco.log flow/top_eco.tcl
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/eco.odb FORCE
+# hold at every corner, by delay buffers on the routed database and an incremental
+# detailed route of the nets they cut (the extraction of route.odb serves, since the
+# threshold swaps move no wire)
+# TOP_HOLD_ECO = 0 reports the misses and passes the database on unchanged.
+TOP_HOLD_ECO ?= 1
+$(TOP_DIR)/hold_eco.stamp: $(TOP_DIR)/eco.odb FORCE
+	$(call stamp,$< flow/top_hold_eco.tcl flow/top_layers.tcl flow/asap7.tcl $(TOP_SDC) $(TOP_VIEWS),TOP_HOLD_ECO=$(TOP_HOLD_ECO))
+
+$(TOP_DIR)/eco_hold.odb: $(TOP_DIR)/hold_eco.stamp
+	$(TOP_ENV) PARTITION_LIB_TYPICAL=$(TOP_PARTITION_LIB_TYPICAL) HOLD_ECO_INPUT=$(TOP_DIR)/eco.odb \
+	    HOLD_ECO_REPAIR=$(TOP_HOLD_ECO) \
+	    HOLD_ECO_SPEF=$(TOP_DIR)/eco_route.spef HOLD_ECO_OUTPUT=$@ \
+	    $(TOP_ROUTE_OPENROAD) -log $(TOP_DIR)/hold_eco.log flow/top_hold_eco.tcl
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/eco_hold.odb FORCE
 	$(call stamp,$< flow/top_final.tcl flow/top_check.tcl flow/asap7.tcl $(TOP_SDC) $(TOP_VIEWS) scripts/clock_gates.tcl)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp

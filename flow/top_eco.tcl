@@ -25,7 +25,12 @@ if {$::env(ECO_PASS) eq "extract"} {
 read_timing_libraries {RVT LVT SLVT} SS
 read_liberty $::env(PARTITION_LIB)
 set ::clock_tree_built 1
-read_sdc constraints/spmv_top.sdc
+# Setup is judged in func, as sign-off judges it at SS (bist holds the same test
+# controls at this level, and shift runs at 10 ns). The flow's own SDC leaves
+# scan_en free and times it at the functional period, which no sign-off mode does:
+# on run F that path was the worst after the slew repair, and swaps on it would be
+# spent on no sign-off path.
+read_sdc constraints/spmv_top_func.sdc
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 read_spef $out/eco_route.spef
