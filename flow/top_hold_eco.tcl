@@ -99,6 +99,123 @@ if {![dict size $trigger_misses] || !$::env(HOLD_ECO_REPAIR)} {
     exit
 }
 
+# First, without any new wire: the clock leaf buffer of each register under the
+# trigger becomes its LVT, then its SLVT twin (same outline and pins), so that the
+# register captures a little earlier. The first pass keeps a swap if the clk hold
+# misses at the three corners shrink in sum, the second if the worst clk hold slack
+# rises while the sum loses at most 0.2 ps. Either way no clk setup path at SS may
+# fall under the setup floor (the scan-enable paths excepted, which no sign-off mode
+# times at this period). Buffers follow only if an endpoint stays under the swap
+# floor.
+set setup_floor 0.0
+set swap_floor 0.5
+proc hold_state {} {
+    # sum of the negative clk hold slacks over the corners, and the worst slack
+    global hold_trigger
+    set cost 0.0
+    set worst 1e9
+    dict for {pin slacks} [corner_slacks min $hold_trigger] {
+        dict for {corner slack} $slacks {
+            set cost [expr {$cost + min($slack, 0.0)}]
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    return [list $cost $worst]
+}
+proc setup_misses {floor} {
+    set count 0
+    foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 200 \
+            -endpoint_path_count 1 -slack_max $floor] {
+        set start_clock [get_property $path startpoint_clock]
+        set end_clock [get_property $path endpoint_clock]
+        if {$start_clock eq "" || $end_clock eq "" || [get_name $start_clock] ne "clk" \
+                || [get_name $end_clock] ne "clk"} {
+            continue
+        }
+        if {[get_full_name [get_property $path startpoint]] in {scan_en test_mode}} {
+            continue
+        }
+        incr count
+    }
+    return $count
+}
+proc faster_twin {master} {
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        if {[string match *$from $master]} {
+            set twin [string range $master 0 end-[string length $from]]$to
+            return [expr {[[ord::get_db] findMaster $twin] eq "NULL" ? "" : $twin}]
+        }
+    }
+    return ""
+}
+proc leaves_of {misses} {
+    set leaves {}
+    dict for {pin slacks} $misses {
+        set flop [sta::sta_to_db_inst [[get_pins $pin] instance]]
+        foreach iterm [$flop getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                set driver [[$iterm getNet] getFirstOutput]
+                if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+                    lappend leaves [[$driver getInst] getName]
+                }
+            }
+        }
+    }
+    return [lsort -unique $leaves]
+}
+proc swap_pass {leaves mode} {
+    global block log state base_setup setup_floor swapped
+    foreach name $leaves {
+        set leaf [$block findInst $name]
+        while {[set twin [faster_twin [[$leaf getMaster] getName]]] ne ""} {
+            set master [[$leaf getMaster] getName]
+            $leaf swapMaster [[ord::get_db] findMaster $twin]
+            lassign $state cost worst
+            set new_state [hold_state]
+            lassign $new_state new_cost new_worst
+            set new_setup [setup_misses $setup_floor]
+            if {$mode eq "sum"} {
+                set better [expr {$new_cost > $cost + 0.05}]
+            } else {
+                set better [expr {$new_worst > $worst + 0.05 && $new_cost >= $cost - 0.2}]
+            }
+            if {$better && $new_setup <= $base_setup} {
+                puts $log [format "  %s: %s %s -> %s: hold sum %.1f ps, worst %.1f ps" $mode $name $master \
+                    $twin $new_cost $new_worst]
+                set state $new_state
+                incr swapped
+            } else {
+                $leaf swapMaster [[ord::get_db] findMaster $master]
+                puts $log [format "  %s: %s %s -> %s refused: hold sum %.1f ps, worst %.1f ps, %d setup paths" \
+                    $mode $name $master $twin $new_cost $new_worst $new_setup]
+                break
+            }
+        }
+        flush $log
+    }
+}
+set state [hold_state]
+set base_setup [setup_misses $setup_floor]
+set swapped 0
+set leaves [leaves_of $trigger_misses]
+puts $log [format "leaf swaps: %d leaves, hold sum %.1f ps, worst %.1f ps, %d setup paths under %.1f ps at SS" \
+    [llength $leaves] {*}$state $base_setup $setup_floor]
+swap_pass $leaves sum
+swap_pass [leaves_of [corner_slacks min $swap_floor]] worst
+set trigger_misses [corner_slacks min $hold_trigger]
+set low [corner_slacks min $swap_floor]
+puts $log [format "after %d leaf swaps: %d endpoints under %.1f ps, %d under %.1f ps, worst %.1f ps" $swapped \
+    [dict size $trigger_misses] $hold_trigger [dict size $low] $swap_floor [lindex [hold_state] 1]]
+dict for {pin slacks} $trigger_misses {
+    puts $log "  $pin: [join [lmap {c s} $slacks {format "%s %.1f" $c $s}] ", "]"
+}
+if {![dict size $low] || ([info exists ::env(HOLD_ECO_BUFFERS)] && !$::env(HOLD_ECO_BUFFERS))} {
+    close $log
+    puts "top hold eco: $swapped leaf swaps, [dict size $low] endpoints under $swap_floor ps, no buffers"
+    write_db $::env(HOLD_ECO_OUTPUT)
+    exit
+}
+
 # incremental global route from the stored guides
 source flow/top_layers.tcl
 global_route -start_incremental

@@ -116,6 +116,13 @@ to = ["u_part*.bist_start"]
 reason = "the BIST request leaves the TAP on tck and passes a two-stage synchronizer inside each partition, which the partition's own crossing check judges"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func", "bist"]
+reason = "func and bist time the scan inputs for hold only: they reach only the SI pins of the chains' first flops, which are read only while scan_en is high, and both modes hold scan_en low (the testbench reports any clk edge with scan_en high); shift times them against clk"
+
+[[crossing]]
 scheme = "other"
 from = ["trst_n"]
 reason = "trst_n resets the TAP asynchronously, as IEEE 1149.1 requires, through set and reset flip-flops that stay off the scan chains"
