@@ -105,10 +105,12 @@ if {![dict size $trigger_misses] || !$::env(HOLD_ECO_REPAIR)} {
 # misses at the three corners shrink in sum, the second if the worst clk hold slack
 # rises while the sum loses at most 0.2 ps. Either way no clk setup path at SS may
 # fall under the setup floor (the scan-enable paths excepted, which no sign-off mode
-# times at this period). Buffers follow only if an endpoint stays under the swap
-# floor.
+# times at this period). The second pass takes the leaves of the endpoints under the
+# swap floor. Buffers, and with them a new detailed route of the whole top (about
+# two hours), follow only if an endpoint stays under the buffer floor.
 set setup_floor 0.0
 set swap_floor 0.5
+set buffer_floor 0.0
 proc hold_state {} {
     # sum of the negative clk hold slacks over the corners, and the worst slack
     global hold_trigger
@@ -203,15 +205,16 @@ puts $log [format "leaf swaps: %d leaves, hold sum %.1f ps, worst %.1f ps, %d se
 swap_pass $leaves sum
 swap_pass [leaves_of [corner_slacks min $swap_floor]] worst
 set trigger_misses [corner_slacks min $hold_trigger]
-set low [corner_slacks min $swap_floor]
-puts $log [format "after %d leaf swaps: %d endpoints under %.1f ps, %d under %.1f ps, worst %.1f ps" $swapped \
-    [dict size $trigger_misses] $hold_trigger [dict size $low] $swap_floor [lindex [hold_state] 1]]
+set low [corner_slacks min $buffer_floor]
+puts $log [format "after %d leaf swaps: %d endpoints under %.1f ps, %d under %.1f ps, %d under %.1f ps, worst %.1f ps" \
+    $swapped [dict size $trigger_misses] $hold_trigger [dict size [corner_slacks min $swap_floor]] $swap_floor \
+    [dict size $low] $buffer_floor [lindex [hold_state] 1]]
 dict for {pin slacks} $trigger_misses {
     puts $log "  $pin: [join [lmap {c s} $slacks {format "%s %.1f" $c $s}] ", "]"
 }
 if {![dict size $low] || ([info exists ::env(HOLD_ECO_BUFFERS)] && !$::env(HOLD_ECO_BUFFERS))} {
     close $log
-    puts "top hold eco: $swapped leaf swaps, [dict size $low] endpoints under $swap_floor ps, no buffers"
+    puts "top hold eco: $swapped leaf swaps, [dict size $low] endpoints under $buffer_floor ps, no buffers"
     write_db $::env(HOLD_ECO_OUTPUT)
     exit
 }
