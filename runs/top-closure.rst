@@ -353,7 +353,125 @@ leaves buffer removal out of every setup repair and keeps the tree's rules. Run 
 (scripts of ``d9932c4``, on the signed-off partition of ``4b81460``) ran that combination
 through its first pass without the fault: setup -55.2 ps at SS (``u_vec_unit.reader[0]``
 into ``element_data``) and hold -33.9 ps counting the 30 ps margin, after -86.1 ps of
-setup at the end of the tree stage. It was still in global route when this was written.
+setup at the end of the tree stage.
+
+Run G: global route
+-------------------
+
+Run G's first session was ended by the end of a working session, and its build
+continued from the tree's database with the same scripts (``make top-final``, scripts
+of ``d9932c4``). The four global-route sessions ran through without GRT-0229. The flow's
+check at the end of the stage, one corner a session with the budgets alone
+(``groute_reports/check_*``), read:
+
+.. code-block:: text
+
+   func SS max wns -35.6 tns -69.5
+   func SS min wns 17.4 tns 0.0
+   func TT min wns 13.5 tns 0.0
+   func FF min wns 5.0 tns 0.0
+   flow SS max wns -44.5 tns -206.0
+
+Hold is met at every corner, the first global route of this top to do so, with the
+smallest slack at FF on ``u_vec_unit.entry[1].beat[189]``. Four clk endpoints miss setup
+at SS in func (``nonzero_count[0]`` -35.6 ps, ``vec_ready`` -16.1 ps and two of the vector
+unit's entry gates). The flow's SDC reads -44.5 ps, on the scan-enable path that no
+sign-off mode times.
+
+A probe on the first pass's database (``groute_ss.odb``) compared three estimates of the
+same wires at SS with the budgets alone: the route stored in the database read a worst
+hold of -3.9 ps, a new global route in the same session -9.6 ps, and the placement
+estimate +8.6 ps. Stored and new routes therefore differ by about 6 ps, and the loss of
+about 50 ps reported above for the trial lies between the repair's own estimate and the
+end of its incremental route, inside one session. Its cause is still not known.
+
+Run G: route, ECOs and sign-off
+-------------------------------
+
+The detailed route took 2 h 06 min at 12 threads and ended with no violation and no
+signal above M7. The threshold-swap ECO now judges setup in func, as sign-off does at SS
+(``39ce1b6``): 239 swaps took setup from -44.8 to +1.1 ps. The flow's check on the final
+SPEF, one corner a session, read (``make top-final TOP_HOLD_ECO=0``, which reports the
+hold ECO's misses and changes nothing):
+
+.. code-block:: text
+
+   func SS max wns 1.1     func SS min wns -1.4
+   func TT min wns -0.4    func FF min wns -6.2 tns -63.3
+
+The detailed wires took up to 11 ps from global route's +5.0 ps at FF. 86 clk endpoints
+lay under 2 ps at some corner: stream data inputs into ``part_mat_data``,
+``part_vec_data`` and the vector unit's entry registers, and scan-shift paths into SI
+pins of the port slices (``build/spmv_top/hold_eco_reports/hold_eco.txt``).
+
+``signoff run signoff/spmv_top.toml -j 8 --record`` on this layout (scripts of ``39ce1b6``,
+67 min) ended SIGNOFF FAIL with 21 checks passed:
+
+.. code-block:: text
+
+   hold/func/SS: -0.001431 ns, status_done[5]$_SDFF_PN0_/QN to column2_toggle$_DFF_P_/SI; 1 of 14120 endpoints miss
+   hold/func/TT: -0.000392 ns, the same path; 1 endpoint
+   hold/func/FF: -0.003748 ns, drain_data[573]$_DFF_P_/QN to u_port3.u_drain_slice.skid_data[26]$_DFF_P_/SI; 31 of 14120 endpoints miss, by 0.04113 ns in all
+   slew/func/SS: 1 pins over; worst hold20197/A 0.3266 ns (at most 0.32)
+   port_skew/func/SS/clk: 0.087764 ns (at most 0.05555), u_vec_unit.entry[1].beat[16]$_DFF_P_/CLK at 0.8425, mean 0.7548; 15 of 3453 port registers over
+   port_skew/func/TT/clk: 0.05648 ns (at most 0.05555); 2 of 3453 port registers over
+   drop/VSS: 2.1366 % (at most 1.8), 15 mV at u_part1 (206.349, 45.963)
+   unlisted/func: 64 crossings with no [[crossing]] entry: scan_in[63] (asynchronous) to u_part7.scan_in[7] (clk)
+
+Setup is met in every mode (sign-off reads no setup miss). Routing, DRC and LVS pass,
+the first top to do so, so their pending rows are removed. The crossings miss came from
+the scan inputs' setup exception of ``a71c452``, which makes them asynchronous in func
+and bist; they are now listed as a static crossing in those modes with the exception's
+reason, and ``signoff run --only crossings`` passed 10 of 10 on the same layout. Hold
+read 2.5 ps better at FF in sign-off than in the flow's check.
+
+The port-register miss is new. The vector unit's entry[1] registers capture at 842.5 ps
+at SS against a mean of 754.8 ps: below their gate they sit six buffer levels deep, two of
+them ``max_length`` buffers that the global-route repair (maximum wire length 150 um) put
+on the clock wires, and the gate itself follows two delay stages of the tree stage. Run
+E met this check. The drop on VSS is the first sign-off figure with the top fed at its
+bumps (132 points for VSS against 192 for VDD): each VSS bump has two M9 straps under it
+against three under most VDD bumps, as ``ir-full-load`` found.
+
+The routed hold ECO
+~~~~~~~~~~~~~~~~~~~
+
+``flow/top_hold_eco.tcl`` (stage ``eco_hold.odb``, between the threshold swaps and the
+final stage) reads the extracted routes at SS, TT and FF in one session and takes only
+clk-to-clk paths, since the divided clocks get mixed latencies there. It works in two
+steps.
+
+#. Without a new wire, the clock leaf buffer of each register under 2 ps becomes its LVT
+   and then its SLVT twin, so that the register captures a little earlier. A swap stays
+   if the clk hold misses shrink in sum (first pass) or the worst slack rises (second
+   pass, on the registers under 0.5 ps), and no clk setup path at SS falls under 0 ps.
+#. Only if an endpoint is still under 0 ps: chains of ``BUFx2`` in front of every data
+   pin under 5 ps, legalized with all other cells locked, the cut nets' wires removed,
+   an incremental global route and a detailed route.
+
+The second step was tried first, on a copy of run E's routed database (the partition of
+``7015570``) with the ECO's hold endpoints under 5 ps: 485 buffers on 411 nets in three
+rounds. The detailed router did not keep the other wires: its first iteration routed the
+whole top again, and the route took 3 h 22 min at 6 threads beside other runs. The flow's
+check on that database's extraction then read:
+
+.. code-block:: text
+
+   run E with buffers   func SS max wns 5.3   SS min 6.2   TT min 7.5   FF min 2.0
+
+So the buffers close hold, but each use costs a full detailed route. The first step, on
+run G's database (27 swaps of ``BUFx16f``, ``BUFx12f`` and ``BUFx8`` leaves), left every
+endpoint at 0.3 ps or more in the ECO's own session, so the buffers were not needed. The
+final stage and the GDS of run G were then run again on it by the same scripts in a
+second folder (``make top-final`` with ``TOP_HOLD_ECO=1`` at ``16b64ce`` repeats both;
+that make was not run, because sign-off was reading the first folder). The flow's check:
+
+.. code-block:: text
+
+   func SS max wns 4.7     func SS min wns 6.1
+   func TT min wns 1.6     func FF min wns 0.3
+
+RUNG2_SIGNOFF
 
 Open
 ----
