@@ -325,6 +325,26 @@ Runs
      - not run
      - not kept
      - top-closure
+   * - top-closure-G
+     - top
+     - GDS and full sign-off (``39ce1b6``)
+     - met (sign-off); +1.1 (flow check, func)
+     - 0
+     - -1.4 (SS), -0.4 (TT), -3.7 (FF)
+     - 0
+     - clean
+     - die 121,000
+     - top-closure
+   * - top-closure-G2
+     - top
+     - run G with the hold ECO's leaf swaps (``16b64ce``)
+     - +4.7 (flow check, func)
+     - 0
+     - +6.1 (SS), +1.6 (TT), +0.3 (FF), flow check
+     - 0
+     - sign-off running
+     - die 121,000
+     - top-closure
 
 Other records: ``partition-route`` (clock tree, routing and the partition's first full
 sign-off run), ``bank-count`` (cell counts and throughput at two and four banks) and

@@ -405,7 +405,7 @@ lay under 2 ps at some corner: stream data inputs into ``part_mat_data``,
 pins of the port slices (``build/spmv_top/hold_eco_reports/hold_eco.txt``).
 
 ``signoff run signoff/spmv_top.toml -j 8 --record`` on this layout (scripts of ``39ce1b6``,
-67 min) ended SIGNOFF FAIL with 21 checks passed:
+76 min) ended SIGNOFF FAIL with 21 checks passed:
 
 .. code-block:: text
 

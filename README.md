@@ -9,28 +9,32 @@ the SS corner with the team's own Yosys and OpenROAD scripts, driven by make.
 
 ![spmv_top, routed](doc/pictures/spmv_top_final.png)
 
-The routed top of run E (layout of commit `13f5588`, 550 x 220 um die): eight partitions
-(light blue) with the north row mirrored, the vector unit (orange) at the spine's centre,
-and the register file and TAP at the west end. The signed-off partition of `4b81460` is
-drawn in `doc/pictures/spmv_partition_final.png` (`make pictures`): the four SRAMs (black)
-on the south edge, the banks (blue) against their pin edges, the multipliers (orange) and
-the column stage (green) under the stream ports on the north edge.
+The routed top of run G2 (run G's route with the hold ECO's clock-leaf swaps, `make
+top-final` at commit `16b64ce`, 550 x 220 um die): eight partitions (light blue) with the
+north row mirrored, the vector unit (orange) at the spine's centre, and the register file
+and TAP at the west end. The signed-off partition of `4b81460` is drawn in
+`doc/pictures/spmv_partition_final.png` (`make pictures`): the four SRAMs (black) on the
+south edge, the banks (blue) against their pin edges, the multipliers (orange) and the
+column stage (green) under the stream ports on the north edge.
 
 **Status: the partition is signed off; the top is not, and release 1.0 has not been
-made.** The partition built by the scripts of commit `4b81460`, with the bank's reset fix
-and the frozen outline, ended in `SIGNOFF PASS spmv_partition: 29 passed`. No single `make
-signoff` from a clean checkout has yet run both levels. The top's last full sign-off run
-is run E, which failed on hold at the stream inputs, three slew pins and the router
-patches that its ECO stage dropped. The top built with the new margins (run F) was
-stopped at global route, where its repairs did not hold. Static drop at 1.25 times full
-load misses 3% on both rails. Every miss is listed in `signoff/pending`.
+made.** The partition built by the scripts of commit `4b81460` ended in `SIGNOFF PASS
+spmv_partition: 28 passed`, recorded in `runs/signoff.csv`. No single `make signoff` from
+a clean checkout has yet run both levels. The top's last complete sign-off run is run G
+(scripts of `39ce1b6`): setup, routing, DRC and LVS pass for the first time, and it fails
+on hold by 1.4 ps at SS and 3.7 ps at FF (31 endpoints), one slew pin, 15 port registers
+outside their window at SS and the VSS drop at the bumps. Run G2 adds the hold ECO's 27
+clock-leaf threshold swaps, with hold met at every corner in the flow's check; its
+sign-off was still running at this commit. Static drop at 1.25 times full load misses 3%
+on both rails. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
 Each figure names the run and the commit whose scripts built the layout it was measured
-on. Run E is the top's fourth full sign-off run (`runs/top-closure.rst`). The partition
-of `4b81460` is the rebuild after the bank's reset fix with the frozen outline
-(`runs/bank-reset.rst`), signed off with `signoff run signoff/spmv_partition.toml -j 4`.
+on. Runs E, G and G2 are the top's closure runs (`runs/top-closure.rst`); run E is the
+previous full sign-off, on the partition of `7015570`. The partition of `4b81460` is the
+rebuild after the bank's reset fix with the frozen outline (`runs/bank-reset.rst`),
+signed off with `signoff run signoff/spmv_partition.toml -j 4 --record`.
 
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
@@ -38,20 +42,20 @@ of `4b81460` is the rebuild after the bank's reset fix with the frozen outline
 | core clock, partition, setup at SS | 1.111 ns, 5% OCV, 33 ps uncertainty | +14.7 ps, all modes | sign-off, partition of `4b81460` | met |
 | hold, partition, every corner | no violation, 8 ps uncertainty | +16.8 ps | sign-off, partition of `4b81460` | met |
 | partition die area | at most 10,870 um2 | 10,868.6 um2 (127.386 x 85.32 um) | sign-off, partition of `4b81460` | met (10,892 um2 on `556a5d9`, before the outline was frozen) |
-| core clock, top, setup | as the partition | +2.0 ps at SS after the threshold-swap ECO | sign-off, run E, `13f5588` | met |
-| hold, top | no violation | -17.0 ps at SS, -4.7 ps at TT, -13.1 ps at FF, stream inputs | sign-off, run E, `13f5588` | missed |
-| port registers, top | within 55.6 ps of the mean arrival | every corner | sign-off's clocks, run E | met |
-| clock-pin slew at TT | at most 60 ps | passes | sign-off's clocks, run E | met |
-| slew and capacitance | Liberty's limits | partition clean; top: 3 pins at up to 329.5 ps against 320 ps at SS | sign-off, `4b81460` and run E | missed at the top |
-| top die area | at most 121,000 um2 | 121,000 um2 (550 x 220 um) | floorplan, run E | met |
+| core clock, top, setup | as the partition | met in every mode at SS (sign-off); +1.1 ps in func at SS after the threshold-swap ECO (flow's check) | sign-off, run G, `39ce1b6` | met |
+| hold, top | no violation | run G: -1.4 ps at SS, -0.4 ps at TT, -3.7 ps at FF (31 endpoints, scan-shift and stream inputs); run G2, flow's check: +6.1 ps at SS, +1.6 ps at TT, +0.3 ps at FF | sign-off, run G, `39ce1b6`; flow's check, run G2, `16b64ce` | missed on run G; run G2's sign-off pending |
+| port registers, top | within 55.6 ps of the mean arrival | 15 registers outside at SS (up to 87.8 ps), 2 at TT | sign-off's clocks, run G | missed (met on run E) |
+| clock-pin slew at TT | at most 60 ps | passes | sign-off's clocks, run G | met |
+| slew and capacitance | Liberty's limits | partition clean; top: 1 pin at 326.6 ps against 320 ps at SS | sign-off, `4b81460` and run G | missed at the top |
+| top die area | at most 121,000 um2 | 121,000 um2 (550 x 220 um) | sign-off's goals, run G | met |
 | partition utilization | 56%, within 3 points | 55.4% | sign-off's cell and core areas, `4b81460` | met |
 | SLVT share | at most 32% per level | partition 3.4%, top 0.5% | `make vt-mix`, partition of `7015570`, run E | met |
-| static IR drop at the workload's power | 0.6% partition, 1.8% top | partition 0.49%; top 0.87% fed along every M9 strap | sign-off, `4b81460` and run E | met, but see the next row; the top is fed at its bumps since `4820cf9` |
+| static IR drop at the workload's power | 0.6% partition, 1.8% top | partition 0.49%; top VDD passes, VSS 2.14% fed at its bumps | sign-off, `4b81460` and run G | missed at the top (VSS) |
 | static IR drop at 1.25 times full load | 3% per rail, both levels added | VDD 3.88%, VSS 5.14% at 365 mW (estimate) | `make ir-full-load`, run E and the partition of `7015570` | missed |
-| DRC and LVS | clean | partition clean; top fails where run E's ECO dropped the router's patches | sign-off, `4b81460` and run E | missed at the top |
+| DRC and LVS | clean | clean at both levels | sign-off, `4b81460` and run G | met |
 | scan shift | every chain shifts | partition 8 chains, top 72 chains | `make scan-shift-partition` on `4b81460`, `make scan-shift-top` on run E | met |
 | four-state reset | no unknown control output | 0 unknown samples | `make xcheck-partition` on `4b81460`, `make xcheck-top` on run E | met |
-| memory BIST | passes, fails on an injected fault | passes on the final netlists, a stuck bit in every partition flagged | sign-off's gatesim, `4b81460` and run E | met |
+| memory BIST | passes, fails on an injected fault | passes on the final netlists, a stuck bit in every partition flagged | sign-off's gatesim, `4b81460` and run G | met |
 | idle standard-cell power | at most 15% of full load | 3.8% | `make power-ratio`, run E | met |
 | partial-load power, two partitions | at most 40% of full load | 26.3% | `make power-ratio`, run E | met |
 | SRAM enables only on accessing cycles | by rule | no enable without an access in the workload, idle and partial runs (10,120 read enables in idle, 32 fewer than before the fix) | `make sram-enables POWER_STAGE=place` on the placed netlists of the partition of `556a5d9` and run F | met on placed netlists; final netlists not yet run |
@@ -61,38 +65,34 @@ of `4b81460` is the rebuild after the bank's reset fix with the frozen outline
 
 ## What is closed and what is open
 
-Closed for the partition: sign-off (`SIGNOFF PASS spmv_partition: 29 passed`, goals
-included) on the layout of `4b81460`, with the bank's pipeline enables masked by the
-reset, 20 ps of hold margin and the frozen outline. Its scan shift (8 chains) and
+Closed for the partition: sign-off (`SIGNOFF PASS spmv_partition: 28 passed`, goals
+included, recorded) on the layout of `4b81460`, with the bank's pipeline enables masked by
+the reset, 20 ps of hold margin and the frozen outline. Its scan shift (8 chains) and
 four-state reset pass on that final netlist.
 
-Closed for the top (run E, layout of `13f5588`): GDS; sign-off's lock, size, design,
-structure, equiv, rtl, bench, gatesim, placement, grid, parasitics, power, ir, corners,
-crossings, coverage, macros, exceptions, constrained, sdc, clocks, mutants and levels;
-the project's channels, Vt mix, four-state reset, scan shift, power ratios and idle check.
+Closed for the top (run G, layout of `39ce1b6`): GDS; sign-off's lock, size, structure,
+design, equiv, rtl, bench, gatesim, coverage, mutants, placement, macros, grid, routing,
+parasitics, corners, power, constrained, exceptions, sdc, drc, lvs, levels and goals, setup
+in every mode, and crossings once the scan inputs were listed (`--only crossings`, 10 of
+10).
 
 Open, each with its figure in `signoff/pending`:
-- Top hold on the stream inputs. Run E lost up to 46 ps between the global route's
-  estimate and the extracted route. The repair now sees the stream data inputs 30 ps early
-  from global route on (`61dc397`). The top built with it (run F) crashed in its first
-  global-route pass (GRT-0229, a usage underflow of the global router); routed again
-  without incremental repair, its hold repairs lost much to each new route (-26.3 ps at SS
-  and -32.6 ps at FF, counting the 30 ps margin). It was stopped before detailed routing;
-  at the end of global route the flow's check read hold +7.1 ps at SS, -8.6 ps at TT and
-  -4.4 ps at FF. A trial found buffer removal in the setup repair to trigger the fault;
-  without it the incremental route runs, but still took about 50 ps from the hold repair
-  on a stream endpoint. The flow leaves buffer removal out since `43e682c`, and run G's
-  first pass ran through with it. Why the routes take back the repair is not yet known.
-- Three pins over the slew limit at SS in run E: a scan-enable pin, whose slew rose from
-  243 ps at global route to 330 ps, and two stream inputs whose port wires the detailed
-  router took around a partition on M2 and M3. The last global-route pass keeps a 35%
-  slew margin since `a71c452`; the detours are not addressed.
-- Routing, DRC and LVS on a layout built with the ECO stage of `1e2083a`.
-- Flat timing: run E's hold misses, and the scan inputs, now cut for setup in func and
-  bist with the testbench's check that scan_en stays low (`make scan-en-bad-input`).
-- Static drop at 1.25 times full load: 3.88% and 5.14% against 3%. Strap geometry within
-  the deck's rules takes at most 18% off the top's drop (`runs/ir-full-load.rst`), so the
-  target needs more feed points, a lower full-load power or both.
+- Top hold: run G misses by 1.4 ps at SS, 0.4 ps at TT and 3.7 ps at FF, on 31 scan-shift
+  and stream endpoints, against run E's 17.0, 4.7 and 13.1 ps. The new hold ECO stage
+  (`flow/top_hold_eco.tcl`) swaps the clock leaves of the failing registers to faster
+  thresholds, with no new wire, and adds buffers with a new detailed route only where that
+  is not enough. On run G it needed 27 swaps and no buffer (run G2, hold +0.3 ps at FF in
+  the flow's check); run G2's sign-off was still running at this commit.
+- Port registers: 15 outside the 55.6 ps window at SS on run G, the vector unit's entry[1]
+  registers, which sit behind two delay stages and six buffer levels, two of them buffers
+  that the global-route repair put on the clock wires.
+- One pin over the slew limit at SS (326.6 ps against 320 ps).
+- Static drop on VSS at the workload's power, 2.14% against 1.8%, with the top fed at its
+  bumps: each VSS bump has two M9 straps under it against three under most VDD bumps.
+- Flat timing: not yet run on run G; it failed on run E's hold misses.
+- Static drop at 1.25 times full load: 3.88% and 5.14% against 3% on run E. Strap geometry
+  within the deck's rules takes at most 18% off the top's drop (`runs/ir-full-load.rst`),
+  so the target needs more feed points, a lower full-load power or both.
 - Five mutants survive sign-off's draw: three that show only in power, which `make
   idle-check` catches on the RTL, and two that no legal input shows.
 
@@ -102,9 +102,10 @@ bank, for the failing SRAM enable check (`runs/bank-reset.rst`).
 CI runs on every landing (`bash .ci/run`): sign-off's lock, design, bench, mutants and
 coverage checks on the top, lock, design, bench and coverage on the partition, the unit
 benches and their bad input, the partition flow through placement with
-`scripts/check_floorplan.tcl`, and `signoff run --early` on both levels. It passed in a
-clean clone of `1e192e3` with an empty HOME in 1,649 s (27.5 minutes, over the 20 aimed
-at). Later commits change only documents and the picture.
+`scripts/check_floorplan.tcl`, and `signoff run --early` on both levels, the function
+checks beside the partition build. It passed in a clean clone of `1575d6f` with an empty
+HOME in 739 s (12.3 minutes) while layout runs loaded the machine. Later commits change
+flow scripts that CI does not run, records and documents.
 
 ## Using it
 
