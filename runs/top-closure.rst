@@ -471,19 +471,19 @@ that make was not run, because sign-off was reading the first folder). The flow'
    func SS max wns 4.7     func SS min wns 6.1
    func TT min wns 1.6     func FF min wns 0.3
 
-RUNG2_SIGNOFF
+Run G2's sign-off was running when this was written.
 
 Open
 ----
 
-- A global route whose repairs survive: the incremental router fails on this top
-  (GRT-0229 without buffer removal left out, see run F), and the route after each
-  repair takes back up to 50 ps of it on the stream inputs.
-- Hold on the stream inputs after detailed routing (run E), with the margin of run F not
-  yet routed.
-- The flow's SDC times scan_en at the functional period, which costs repair effort on a
-  path that no sign-off mode times at that speed.
-- A full sign-off run, DRC included, on a layout built with the corrected ECO stage.
+- Hold at sign-off on run G2, whose flow check meets it at every corner.
+- Port registers outside the window at SS (run G): the vector unit's entry[1] registers sit
+  too deep below their gate. The global-route repair should leave the clock wires alone,
+  and the tree stage's delay stages ahead of that gate need to be measured again.
+- One slew pin at SS (run G), 6.6 ps over.
+- The drop on VSS at the bumps (run G), from the strap pattern under the VSS bumps.
+- The hold ECO's buffer step costs a full detailed route, since the router does not keep
+  the other wires.
 
 .. list-table::
    :header-rows: 1
@@ -537,6 +537,20 @@ Open
      - +7.1
      - -4.4
      - not judged
+   * - G
+     - ``39ce1b6``
+     - sign-off
+     - met
+     - -1.4
+     - -3.7
+     - 15 at SS after routing (sign-off's clocks)
+   * - G2
+     - ``16b64ce``
+     - flow's check on the final SPEF
+     - +4.7
+     - +6.1
+     - +0.3
+     - 18 at SS after routing (``flow/top_clocks.tcl``)
 
 .. figure:: ../doc/pictures/spmv_top_congestion_closure.png
 
