@@ -427,8 +427,8 @@ read 2.5 ps better at FF in sign-off than in the flow's check.
 
 The port-register miss is new. The vector unit's entry[1] registers capture at 842.5 ps
 at SS against a mean of 754.8 ps: below their gate they sit six buffer levels deep, two of
-them ``max_length`` buffers that the global-route repair (maximum wire length 150 um) put
-on the clock wires, and the gate itself follows two delay stages of the tree stage. Run
+them ``max_length`` buffers that the tree stage's ``repair_clock_nets -max_wire_length 40``
+put on the clock wires (they are in ``cts_tree.odb``), and the gate itself follows two delay stages of the tree stage. Run
 E met this check. The drop on VSS is the first sign-off figure with the top fed at its
 bumps (132 points for VSS against 192 for VDD): each VSS bump has two M9 straps under it
 against three under most VDD bumps, as ``ir-full-load`` found.
@@ -478,8 +478,8 @@ Open
 
 - Hold at sign-off on run G2, whose flow check meets it at every corner.
 - Port registers outside the window at SS (run G): the vector unit's entry[1] registers sit
-  too deep below their gate. The global-route repair should leave the clock wires alone,
-  and the tree stage's delay stages ahead of that gate need to be measured again.
+  too deep below their gate. The tree stage's clock-net repair and its delay stages ahead
+  of that gate need to be balanced against the routed latency.
 - One slew pin at SS (run G), 6.6 ps over.
 - The drop on VSS at the bumps (run G), from the strap pattern under the VSS bumps.
 - The hold ECO's buffer step costs a full detailed route, since the router does not keep

@@ -85,7 +85,7 @@ Open, each with its figure in `signoff/pending`:
   the flow's check); run G2's sign-off was still running at this commit.
 - Port registers: 15 outside the 55.6 ps window at SS on run G, the vector unit's entry[1]
   registers, which sit behind two delay stages and six buffer levels, two of them buffers
-  that the global-route repair put on the clock wires.
+  that the tree stage's clock-net repair (40 um wire limit) put on the clock wires.
 - One pin over the slew limit at SS (326.6 ps against 320 ps).
 - Static drop on VSS at the workload's power, 2.14% against 1.8%, with the top fed at its
   bumps: each VSS bump has two M9 straps under it against three under most VDD bumps.
