@@ -471,12 +471,13 @@ that make was not run, because sign-off was reading the first folder). The flow'
    func SS max wns 4.7     func SS min wns 6.1
    func TT min wns 1.6     func FF min wns 0.3
 
-Run G2's sign-off was running when this was written.
+On run G2, sign-off's slack check passes: setup and hold at SS, TT and FF in func, shift
+and bist, 55 items (``signoff run signoff/spmv_top.toml -j 8 --record``, scripts of
+``16b64ce``). The rest of that run was still going when this was written.
 
 Open
 ----
 
-- Hold at sign-off on run G2, whose flow check meets it at every corner.
 - Port registers outside the window at SS (run G): the vector unit's entry[1] registers sit
   too deep below their gate. The tree stage's clock-net repair and its delay stages ahead
   of that gate need to be balanced against the routed latency.
