@@ -298,7 +298,9 @@ The stream and AXI4-Lite budgets hold in all three modes. ``scan_en`` and
 
 Run E misses hold on stream inputs with the minimum input delay of 0, by
 17.0 ps at SS, 4.7 ps at TT and 13.1 ps at FF (``vec_data`` and ``mat_data``
-into their first registers). The figure of the release is (release run).
+into their first registers). Run G2 (layout of commit ``16b64ce``) meets setup
+and hold in every mode at SS, TT and FF in sign-off, with the same budgets. The
+figure of the release is (release run).
 
 
 Resets
