@@ -49,17 +49,17 @@ signed off with `signoff run signoff/spmv_partition.toml -j 4 --record`.
 | slew and capacitance | Liberty's limits | partition clean; top: 1 pin at 326.6 ps against 320 ps at SS | sign-off, `4b81460` and run G | missed at the top |
 | top die area | at most 121,000 um2 | 121,000 um2 (550 x 220 um) | sign-off's goals, run G | met |
 | partition utilization | 56%, within 3 points | 55.4% | sign-off's cell and core areas, `4b81460` | met |
-| SLVT share | at most 32% per level | partition 3.4%, top 0.5% | `make vt-mix`, partition of `7015570`, run E | met |
+| SLVT share | at most 32% per level | partition 2.9%, top 0.6% | `make vt-mix`, partition of `4b81460`, run G2 | met |
 | static IR drop at the workload's power | 0.6% partition, 1.8% top | partition 0.49%; top VDD passes, VSS 2.14% fed at its bumps | sign-off, `4b81460` and run G | missed at the top (VSS) |
 | static IR drop at 1.25 times full load | 3% per rail, both levels added | VDD 3.88%, VSS 5.14% at 365 mW (estimate) | `make ir-full-load`, run E and the partition of `7015570` | missed |
 | DRC and LVS | clean | clean at both levels | sign-off, `4b81460` and run G | met |
-| scan shift | every chain shifts | partition 8 chains, top 72 chains | `make scan-shift-partition` on `4b81460`, `make scan-shift-top` on run E | met |
-| four-state reset | no unknown control output | 0 unknown samples | `make xcheck-partition` on `4b81460`, `make xcheck-top` on run E | met |
+| scan shift | every chain shifts | partition 8 chains, top 72 chains | `make scan-shift-partition` on `4b81460`, `make scan-shift-top` on run G2 | met |
+| four-state reset | no unknown control output | 0 unknown samples | `make xcheck-partition` on `4b81460`, `make xcheck-top` on run G2 | met |
 | memory BIST | passes, fails on an injected fault | passes on the final netlists, a stuck bit in every partition flagged | sign-off's gatesim, `4b81460` and run G | met |
 | idle standard-cell power | at most 15% of full load | 3.8% | `make power-ratio`, run E | met |
 | partial-load power, two partitions | at most 40% of full load | 26.3% | `make power-ratio`, run E | met |
 | SRAM enables only on accessing cycles | by rule | no enable without an access in the workload, idle and partial runs (10,120 read enables in idle, 32 fewer than before the fix) | `make sram-enables POWER_STAGE=place` on the placed netlists of the partition of `556a5d9` and run F | met on placed netlists; final netlists not yet run |
-| channels between partitions | at most 10 um | 9.99 um | `make channels`, run E | met |
+| channels between partitions | at most 10 um | 9.99 um | `make channels`, run G2 | met |
 | flat timing | no violation across the levels | hold misses as above; -44.3 ps at SS on 5 scan_in paths in func and bist | `make flat-timing`, run E | missed; scan_in is timed for hold only in func and bist since `a71c452` |
 | size | 32,300 cells per partition, 17,200 of the top's own | 32,371 and 21,733 after synthesis | sign-off's size check (1.5 times, without buffers), `4b81460` and run E | within sign-off's bar; the top is over its planned size |
 
