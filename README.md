@@ -60,7 +60,7 @@ signed off with `signoff run signoff/spmv_partition.toml -j 4 --record`.
 | partial-load power, two partitions | at most 40% of full load | 26.3% | `make power-ratio`, run E | met |
 | SRAM enables only on accessing cycles | by rule | no enable without an access in the workload, idle and partial runs (10,120 read enables in idle, 32 fewer than before the fix) | `make sram-enables POWER_STAGE=place` on the placed netlists of the partition of `556a5d9` and run F | met on placed netlists; final netlists not yet run |
 | channels between partitions | at most 10 um | 9.99 um | `make channels`, run G2 | met |
-| flat timing | no violation across the levels | hold misses as above; -44.3 ps at SS on 5 scan_in paths in func and bist | `make flat-timing`, run E | missed; scan_in is timed for hold only in func and bist since `a71c452` |
+| flat timing | no violation across the levels | SS and TT pass in every mode; FF: hold -3.5 ps on 7 paths out of a partition into the drain slice | `make flat-timing`, run G2 and the partition of `4b81460` | missed at FF |
 | size | 32,300 cells per partition, 17,200 of the top's own | 32,371 and 21,733 after synthesis | sign-off's size check (1.5 times, without buffers), `4b81460` and run E | within sign-off's bar; the top is over its planned size |
 
 ## What is closed and what is open
@@ -90,7 +90,9 @@ Open, each with its figure in `signoff/pending`:
 - One pin over the slew limit at SS (326.6 ps against 320 ps).
 - Static drop on VSS at the workload's power, 2.14% against 1.8%, with the top fed at its
   bumps: each VSS bump has two M9 straps under it against three under most VDD bumps.
-- Flat timing: not yet run on run G; it failed on run E's hold misses.
+- Flat timing on run G2: SS and TT pass; at FF hold misses by 3.5 ps on 7 paths out of
+  partition 3 into the drain slice, which the partition's timing view reads about 4 ps
+  better than the flat netlist.
 - Static drop at 1.25 times full load: 3.88% and 5.14% against 3% on run E. Strap geometry
   within the deck's rules takes at most 18% off the top's drop (`runs/ir-full-load.rst`),
   so the target needs more feed points, a lower full-load power or both.
