@@ -471,7 +471,10 @@ Views
 from the final databases, where ``LEVEL`` is ``spmv_top`` or ``spmv_partition``. The
 partition's views are needed only to time or verify the top again, and the top is built
 and signed off against them. Every view of a release carries the commit that built its
-layout, which is (release run).
+layout, which is (release run). ``make views`` last ran on run G2 (the top's layout of commit
+``16b64ce``) and the partition of commit ``4b81460``; it wrote every file below and the
+pin-order check passed for both LEFs (1,868 top pins: 1,609 on the south edge on M7 and
+259 on the west edge on M4).
 
 .. list-table::
    :header-rows: 1

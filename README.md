@@ -106,9 +106,9 @@ CI runs on every landing (`bash .ci/run`): sign-off's lock, design, bench, mutan
 coverage checks on the top, lock, design, bench and coverage on the partition, the unit
 benches and their bad input, the partition flow through placement with
 `scripts/check_floorplan.tcl`, and `signoff run --early` on both levels, the function
-checks beside the partition build. It passed in a clean clone of `1575d6f` with an empty
-HOME in 739 s (12.3 minutes) while layout runs loaded the machine. Later commits change
-flow scripts that CI does not run, records and documents.
+checks beside the partition build. It passed in a clean clone of `e10af9f` with an empty
+HOME in 1,345 s (22.4 minutes), at low priority beside a sign-off run, and in 739 s on
+`1575d6f` beside layout runs. Later commits change records and documents.
 
 ## Using it
 
