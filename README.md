@@ -56,9 +56,9 @@ signed off with `signoff run signoff/spmv_partition.toml -j 4 --record`.
 | scan shift | every chain shifts | partition 8 chains, top 72 chains | `make scan-shift-partition` on `4b81460`, `make scan-shift-top` on run G2 | met |
 | four-state reset | no unknown control output | 0 unknown samples | `make xcheck-partition` on `4b81460`, `make xcheck-top` on run G2 | met |
 | memory BIST | passes, fails on an injected fault | passes on the final netlists, a stuck bit in every partition flagged | sign-off's gatesim, `4b81460` and run G | met |
-| idle standard-cell power | at most 15% of full load | 3.8% | `make power-ratio`, run E | met |
-| partial-load power, two partitions | at most 40% of full load | 26.3% | `make power-ratio`, run E | met |
-| SRAM enables only on accessing cycles | by rule | no enable without an access in the workload, idle and partial runs (10,120 read enables in idle, 32 fewer than before the fix) | `make sram-enables POWER_STAGE=place` on the placed netlists of the partition of `556a5d9` and run F | met on placed netlists; final netlists not yet run |
+| idle standard-cell power | at most 15% of full load | 3.9% | `make power-ratio`, run G2 and the partition of `4b81460` | met |
+| partial-load power, two partitions | at most 40% of full load | 26.3% | `make power-ratio`, run G2 and the partition of `4b81460` | met |
+| SRAM enables only on accessing cycles | by rule | no enable without an access, and no access without an enable, in the workload, idle and partial runs (idle: 10,120 read and 14,232 write enables) | `make sram-enables` on the final netlists of run G2 and the partition of `4b81460` | met |
 | channels between partitions | at most 10 um | 9.99 um | `make channels`, run G2 | met |
 | flat timing | no violation across the levels | SS and TT pass in every mode; FF: hold -3.5 ps on 7 paths out of a partition into the drain slice | `make flat-timing`, run G2 and the partition of `4b81460` | missed at FF |
 | size | 32,300 cells per partition, 17,200 of the top's own | 32,371 and 21,733 after synthesis | sign-off's size check (1.5 times, without buffers), `4b81460` and run E | within sign-off's bar; the top is over its planned size |
@@ -70,11 +70,13 @@ included, recorded) on the layout of `4b81460`, with the bank's pipeline enables
 the reset, 20 ps of hold margin and the frozen outline. Its scan shift (8 chains) and
 four-state reset pass on that final netlist.
 
-Closed for the top (run G, layout of `39ce1b6`): GDS; sign-off's lock, size, structure,
-design, equiv, rtl, bench, gatesim, coverage, mutants, placement, macros, grid, routing,
-parasitics, corners, power, constrained, exceptions, sdc, drc, lvs, levels and goals, setup
-in every mode, and crossings once the scan inputs were listed (`--only crossings`, 10 of
-10).
+Closed for the top (runs G and G2, layouts of `39ce1b6` and `16b64ce`): GDS; sign-off's
+lock, size, structure, design, crossings, equiv, rtl, bench, gatesim, coverage, mutants,
+placement, macros, grid, routing, parasitics, corners, power, constrained, exceptions, sdc,
+lvs, drc (run G), levels and goals; setup and hold in every mode and corner (run G2); the
+project's scan shift (72 chains), four-state reset, Vt mix, channels, power ratios (idle
+3.9%, partial 26.3%), SRAM enable counts and idle check on run G2's final netlists; `make
+views` on run G2.
 
 Open, each with its figure in `signoff/pending`:
 - Top hold: run G misses by 1.4 ps at SS, 0.4 ps at TT and 3.7 ps at FF, on 31 scan-shift
