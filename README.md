@@ -51,7 +51,7 @@ signed off with `signoff run signoff/spmv_partition.toml -j 4 --record`.
 | partition utilization | 56%, within 3 points | 55.4% | sign-off's cell and core areas, `4b81460` | met |
 | SLVT share | at most 32% per level | partition 2.9%, top 0.6% | `make vt-mix`, partition of `4b81460`, run G2 | met |
 | static IR drop at the workload's power | 0.6% partition, 1.8% top | partition 0.49%; top VDD passes, VSS 2.14% fed at its bumps | sign-off, `4b81460` and run G | missed at the top (VSS) |
-| static IR drop at 1.25 times full load | 3% per rail, both levels added | VDD 3.88%, VSS 5.14% at 365 mW (estimate) | `make ir-full-load`, run E and the partition of `7015570` | missed |
+| static IR drop at 1.25 times full load | 3% per rail, both levels added | VDD 3.96%, VSS 5.09% at 369.7 mW (estimate) | `make ir-full-load`, run G2 and the partition of `4b81460` | missed |
 | DRC and LVS | clean | clean at both levels | sign-off, `4b81460` and run G | met |
 | scan shift | every chain shifts | partition 8 chains, top 72 chains | `make scan-shift-partition` on `4b81460`, `make scan-shift-top` on run G2 | met |
 | four-state reset | no unknown control output | 0 unknown samples | `make xcheck-partition` on `4b81460`, `make xcheck-top` on run G2 | met |
@@ -95,7 +95,7 @@ Open, each with its figure in `signoff/pending`:
 - Flat timing on run G2: SS and TT pass; at FF hold misses by 3.5 ps on 7 paths out of
   partition 3 into the drain slice, which the partition's timing view reads about 4 ps
   better than the flat netlist.
-- Static drop at 1.25 times full load: 3.88% and 5.14% against 3% on run E. Strap geometry
+- Static drop at 1.25 times full load: 3.96% and 5.09% against 3% on run G2. Strap geometry
   within the deck's rules takes at most 18% off the top's drop (`runs/ir-full-load.rst`),
   so the target needs more feed points, a lower full-load power or both.
 - Five mutants survive sign-off's draw: three that show only in power, which `make
