@@ -337,12 +337,12 @@ Runs
      - top-closure
    * - top-closure-G2
      - top
-     - run G with the hold ECO's leaf swaps (``16b64ce``)
-     - +4.7 (flow check, func)
+     - run G with the hold ECO's leaf swaps, full sign-off (``16b64ce``)
+     - +3.5 (sign-off)
      - 0
-     - +6.1 (SS), +1.6 (TT), +0.3 (FF), flow check
+     - +0.26 (sign-off, worst corner)
      - 0
-     - sign-off running
+     - clean
      - die 121,000
      - top-closure
 

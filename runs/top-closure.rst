@@ -471,9 +471,34 @@ that make was not run, because sign-off was reading the first folder). The flow'
    func SS max wns 4.7     func SS min wns 6.1
    func TT min wns 1.6     func FF min wns 0.3
 
-On run G2, sign-off's slack check passes: setup and hold at SS, TT and FF in func, shift
-and bist, 55 items (``signoff run signoff/spmv_top.toml -j 8 --record``, scripts of
-``16b64ce``). The rest of that run was still going when this was written.
+``signoff run signoff/spmv_top.toml -j 8 --record`` on run G2 (scripts of ``16b64ce``,
+67 min) ended SIGNOFF FAIL with 25 checks passed. Its slack check passed every one of its
+54 timing items (setup +3.5 ps and hold +0.26 ps, the worst over SS, TT and FF in func,
+shift and bist) and failed only its pending row, which was written before the run and is
+now removed. DRC, LVS and routing pass again. Open, as on run G:
+
+.. code-block:: text
+
+   slew/func/SS: 1 pins over; worst hold20197/A 0.3266 ns (at most 0.32)
+   port_skew/func/SS/clk: 0.088152 ns (at most 0.05555), u_vec_unit.entry[1].beat[16]$_DFF_P_/CLK at 0.8425, mean 0.7544; 18 of 3453 port registers over
+   port_skew/func/TT/clk: 0.056723 ns (at most 0.05555); 3 of 3453 port registers over
+   drop/VSS: 2.1367 % (at most 1.8), 15 mV at u_part1 (206.349, 45.963)
+
+The slew pin is the only load of the port net ``mat_data[240]``, whose wire runs 92 um
+from its pin on the south edge over a partition to the spine (34.5 fF) behind the SDC's
+``BUFx4`` driving cell, so no repair cell can stand on it. The leaf swaps moved three more
+port registers past the window (18 at SS against 15 on run G).
+
+The project's checks on run G2's final netlists and databases (``make
+build/signoff_run/layout.status``) passed scan shift at both levels (8 and 72 chains), the
+four-state reset at both levels, Vt mix (SLVT 2.9% and 0.6%), utilization, channels, the
+power ratios (idle 3.9%, partial 26.3%), the SRAM enable counts (no enable without an
+access in the workload, idle and partial runs) and the idle check, and failed the drop at
+1.25 times full load (VDD 3.96%, VSS 5.09% at 369.7 mW, an estimate). ``make
+flat-timing`` on sign-off's netlists and parasitics passed SS and TT in every mode and
+failed FF by 3.5 ps of hold on 7 paths out of ``u_part3`` (``res_data``) into
+``u_port3.u_drain_slice.skid_data``, which the top's sign-off reads through the
+partition's timing view and passes.
 
 Open
 ----

@@ -20,13 +20,13 @@ column stage (green) under the stream ports on the north edge.
 **Status: the partition is signed off; the top is not, and release 1.0 has not been
 made.** The partition built by the scripts of commit `4b81460` ended in `SIGNOFF PASS
 spmv_partition: 28 passed`, recorded in `runs/signoff.csv`. No single `make signoff` from
-a clean checkout has yet run both levels. The top's last complete sign-off run is run G
-(scripts of `39ce1b6`): setup, routing, DRC and LVS pass for the first time, and it fails
-on hold by 1.4 ps at SS and 3.7 ps at FF (31 endpoints), one slew pin, 15 port registers
-outside their window at SS and the VSS drop at the bumps. Run G2 adds the hold ECO's 27
-clock-leaf threshold swaps: sign-off's slack check passes on it, setup and hold at every
-corner in every mode. The rest of its sign-off was still running at this commit. Static drop at 1.25 times full load misses 3%
-on both rails. Every miss is listed in `signoff/pending`.
+a clean checkout has yet run both levels. The top's last sign-off run is run G2 (`make
+top-final` at `16b64ce`): 25 checks pass, setup and hold among them at every corner and
+mode (setup +3.5 ps, hold +0.26 ps), with DRC, LVS and routing clean. It misses one slew
+pin (326.6 ps against 320 ps), 18 port registers outside their window at SS and the VSS
+drop at the bumps (2.14% against 1.8%). Flat timing misses FF hold by 3.5 ps, and static
+drop at 1.25 times full load misses 3% on both rails. Every miss is listed in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -42,17 +42,17 @@ signed off with `signoff run signoff/spmv_partition.toml -j 4 --record`.
 | core clock, partition, setup at SS | 1.111 ns, 5% OCV, 33 ps uncertainty | +14.7 ps, all modes | sign-off, partition of `4b81460` | met |
 | hold, partition, every corner | no violation, 8 ps uncertainty | +16.8 ps | sign-off, partition of `4b81460` | met |
 | partition die area | at most 10,870 um2 | 10,868.6 um2 (127.386 x 85.32 um) | sign-off, partition of `4b81460` | met (10,892 um2 on `556a5d9`, before the outline was frozen) |
-| core clock, top, setup | as the partition | met in every mode at SS (sign-off); +1.1 ps in func at SS after the threshold-swap ECO (flow's check) | sign-off, run G, `39ce1b6` | met |
-| hold, top | no violation | run G: -1.4 ps at SS, -0.4 ps at TT, -3.7 ps at FF (31 endpoints, scan-shift and stream inputs); run G2, flow's check: +6.1 ps at SS, +1.6 ps at TT, +0.3 ps at FF | sign-off, run G, `39ce1b6`; flow's check, run G2, `16b64ce` | met on run G2 (sign-off's slack check); missed on run G |
-| port registers, top | within 55.6 ps of the mean arrival | 15 registers outside at SS (up to 87.8 ps), 2 at TT | sign-off's clocks, run G | missed (met on run E) |
-| clock-pin slew at TT | at most 60 ps | passes | sign-off's clocks, run G | met |
-| slew and capacitance | Liberty's limits | partition clean; top: 1 pin at 326.6 ps against 320 ps at SS | sign-off, `4b81460` and run G | missed at the top |
-| top die area | at most 121,000 um2 | 121,000 um2 (550 x 220 um) | sign-off's goals, run G | met |
+| core clock, top, setup | as the partition | +3.5 ps (every mode) | sign-off, run G2, `16b64ce` | met |
+| hold, top | no violation | +0.26 ps (worst over SS, TT and FF, every mode); run G before the hold ECO: -1.4 ps at SS, -3.7 ps at FF | sign-off, run G2, `16b64ce` | met |
+| port registers, top | within 55.6 ps of the mean arrival | 18 registers outside at SS (up to 88.2 ps), 3 at TT | sign-off's clocks, run G2 | missed (met on run E) |
+| clock-pin slew at TT | at most 60 ps | passes | sign-off's clocks, run G2 | met |
+| slew and capacitance | Liberty's limits | partition clean; top: 1 pin at 326.6 ps against 320 ps at SS | sign-off, `4b81460` and run G2 | missed at the top |
+| top die area | at most 121,000 um2 | 121,000 um2 (550 x 220 um) | sign-off's goals, run G2 | met |
 | partition utilization | 56%, within 3 points | 55.4% | sign-off's cell and core areas, `4b81460` | met |
 | SLVT share | at most 32% per level | partition 2.9%, top 0.6% | `make vt-mix`, partition of `4b81460`, run G2 | met |
-| static IR drop at the workload's power | 0.6% partition, 1.8% top | partition 0.49%; top VDD passes, VSS 2.14% fed at its bumps | sign-off, `4b81460` and run G | missed at the top (VSS) |
+| static IR drop at the workload's power | 0.6% partition, 1.8% top | partition 0.49%; top VDD passes, VSS 2.14% fed at its bumps | sign-off, `4b81460` and run G2 | missed at the top (VSS) |
 | static IR drop at 1.25 times full load | 3% per rail, both levels added | VDD 3.96%, VSS 5.09% at 369.7 mW (estimate) | `make ir-full-load`, run G2 and the partition of `4b81460` | missed |
-| DRC and LVS | clean | clean at both levels | sign-off, `4b81460` and run G | met |
+| DRC and LVS | clean | clean at both levels | sign-off, `4b81460`, runs G and G2 | met |
 | scan shift | every chain shifts | partition 8 chains, top 72 chains | `make scan-shift-partition` on `4b81460`, `make scan-shift-top` on run G2 | met |
 | four-state reset | no unknown control output | 0 unknown samples | `make xcheck-partition` on `4b81460`, `make xcheck-top` on run G2 | met |
 | memory BIST | passes, fails on an injected fault | passes on the final netlists, a stuck bit in every partition flagged | sign-off's gatesim, `4b81460` and run G | met |
@@ -73,23 +73,22 @@ four-state reset pass on that final netlist.
 Closed for the top (runs G and G2, layouts of `39ce1b6` and `16b64ce`): GDS; sign-off's
 lock, size, structure, design, crossings, equiv, rtl, bench, gatesim, coverage, mutants,
 placement, macros, grid, routing, parasitics, corners, power, constrained, exceptions, sdc,
-lvs, drc (run G), levels and goals; setup and hold in every mode and corner (run G2); the
+lvs, drc, levels and goals; setup and hold in every mode and corner (run G2); the
 project's scan shift (72 chains), four-state reset, Vt mix, channels, power ratios (idle
 3.9%, partial 26.3%), SRAM enable counts and idle check on run G2's final netlists; `make
 views` on run G2.
 
 Open, each with its figure in `signoff/pending`:
-- Top hold: run G misses by 1.4 ps at SS, 0.4 ps at TT and 3.7 ps at FF, on 31 scan-shift
-  and stream endpoints, against run E's 17.0, 4.7 and 13.1 ps. The new hold ECO stage
-  (`flow/top_hold_eco.tcl`) swaps the clock leaves of the failing registers to faster
-  thresholds, with no new wire, and adds buffers with a new detailed route only where that
-  is not enough. On run G it needed 27 swaps and no buffer, and sign-off's slack check
-  passes on the result (run G2). So hold is closed on run G2, and open only until a
-  complete sign-off of one layout passes.
-- Port registers: 15 outside the 55.6 ps window at SS on run G, the vector unit's entry[1]
+- Top hold is closed on run G2 (+0.26 ps at sign-off). Run G missed by 1.4 ps at SS and
+  3.7 ps at FF; the hold ECO stage (`flow/top_hold_eco.tcl`) swapped 27 clock leaves of
+  the failing registers to faster thresholds, with no new wire. Its buffer step, which
+  needs a new detailed route of the whole top, was not needed, and its pending row is
+  removed.
+- Port registers: 18 outside the 55.6 ps window at SS on run G2, the vector unit's entry[1]
   registers, which sit behind two delay stages and six buffer levels, two of them buffers
   that the tree stage's clock-net repair (40 um wire limit) put on the clock wires.
-- One pin over the slew limit at SS (326.6 ps against 320 ps).
+- One pin over the slew limit at SS (326.6 ps against 320 ps): the port wire of
+  `mat_data[240]`, 92 um over a partition, where no repair cell can stand.
 - Static drop on VSS at the workload's power, 2.14% against 1.8%, with the top fed at its
   bumps: each VSS bump has two M9 straps under it against three under most VDD bumps.
 - Flat timing on run G2: SS and TT pass; at FF hold misses by 3.5 ps on 7 paths out of
