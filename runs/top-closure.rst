@@ -484,6 +484,23 @@ now removed. DRC, LVS and routing pass again. Open, as on run G:
    port_skew/func/TT/clk: 0.056723 ns (at most 0.05555); 3 of 3453 port registers over
    drop/VSS: 2.1367 % (at most 1.8), 15 mV at u_part1 (206.349, 45.963)
 
+The worst path of each corner in sign-off's timing reports of run G2
+(``build/signoff/spmv_top/timing/MODE/CORNER/{setup,hold}.rpt``; bist reads as func, and
+shift as func for hold):
+
+.. code-block:: text
+
+   func  SS setup +3.5 ps    mat_data[438] -> part_mat_data[438]
+   func  SS hold  +6.1 ps    status_done[5] -> column2_toggle (SI)
+   func  TT setup +174.2 ps  vec_valid -> u_vec_unit.entry[3].u_entry_gate.u_icg
+   func  TT hold  +3.6 ps    status_done[5] -> column2_toggle (SI)
+   func  FF setup +260.7 ps  res_data[200] -> port res_data[200]
+   func  FF hold  +0.3 ps    element_data[341] -> part_vec_data[341] (SI)
+   shift SS setup +96.4 ps   u_part7 -> u_tap.fail_seen[7]
+
+The worst setup path is now a stream input into its port register, whose hold buffers
+the 30 ps margin at global route placed.
+
 The slew pin is the only load of the port net ``mat_data[240]``, whose wire runs 92 um
 from its pin on the south edge over a partition to the spine (34.5 fF) behind the SDC's
 ``BUFx4`` driving cell, so no repair cell can stand on it. The leaf swaps moved three more
