@@ -107,9 +107,8 @@ CI runs on every landing (`bash .ci/run`): sign-off's lock, design, bench, mutan
 coverage checks on the top, lock, design, bench and coverage on the partition, the unit
 benches and their bad input, the partition flow through placement with
 `scripts/check_floorplan.tcl`, and `signoff run --early` on both levels, the function
-checks beside the partition build. It passed in a clean clone of `e10af9f` with an empty
-HOME in 1,345 s (22.4 minutes), at low priority beside a sign-off run, and in 739 s on
-`1575d6f` beside layout runs. Later commits change records and documents.
+checks beside the partition build. It passed in a clean clone of `e5a8d0b` with an empty
+HOME in 703 s (11.7 minutes). Later commits change only records and documents.
 
 ## Using it
 
