@@ -26,7 +26,8 @@ mode (setup +3.5 ps, hold +0.26 ps), with DRC, LVS and routing clean. It misses 
 pin (326.6 ps against 320 ps), 18 port registers outside their window at SS and the VSS
 drop at the bumps (2.14% against 1.8%). Flat timing misses FF hold by 3.5 ps, and static
 drop at 1.25 times full load misses 3% on both rails. Every miss is listed in
-`signoff/pending`.
+`signoff/pending`. Release 1.0 waits: the port registers, the slew pin and the VSS drop
+each need a rebuilt top, and none has had three recorded attempts yet.
 
 ## Targets and results
 
@@ -76,14 +77,12 @@ placement, macros, grid, routing, parasitics, corners, power, constrained, excep
 lvs, drc, levels and goals; setup and hold in every mode and corner (run G2); the
 project's scan shift (72 chains), four-state reset, Vt mix, channels, power ratios (idle
 3.9%, partial 26.3%), SRAM enable counts and idle check on run G2's final netlists; `make
-views` on run G2.
+views` on run G2. Top hold was missed by 1.4 ps at SS and 3.7 ps at FF on run G; the hold
+ECO stage (`flow/top_hold_eco.tcl`) swapped 27 clock leaves of the failing registers to
+faster thresholds, with no new wire, and its buffer step, which needs a new detailed route
+of the whole top, was not needed.
 
 Open, each with its figure in `signoff/pending`:
-- Top hold is closed on run G2 (+0.26 ps at sign-off). Run G missed by 1.4 ps at SS and
-  3.7 ps at FF; the hold ECO stage (`flow/top_hold_eco.tcl`) swapped 27 clock leaves of
-  the failing registers to faster thresholds, with no new wire. Its buffer step, which
-  needs a new detailed route of the whole top, was not needed, and its pending row is
-  removed.
 - Port registers: 18 outside the 55.6 ps window at SS on run G2, the vector unit's entry[1]
   registers, which sit behind two delay stages and six buffer levels, two of them buffers
   that the tree stage's clock-net repair (40 um wire limit) put on the clock wires.
