@@ -161,28 +161,39 @@ $(TOP_DIR)/net_eco.stamp: $(TOP_DIR)/eco_mesh.odb FORCE
 	$(call stamp,$< $(TOP_DIR)/hold_eco_nets.txt flow/top_net_eco.tcl scripts/net_eco_def.py flow/top_layers.tcl \
 	    flow/asap7.tcl $(TOP_PARTITION_LEF),TOP_NET_ECO_NETS=$(TOP_NET_ECO_NETS))
 
-# Up to three rounds: the held nets that a round's violations name are routed
-# again with the others in the next.
-NET_ECO_RUN = $(TOP_ENV) NET_ECO_INPUT=$(TOP_DIR)/eco_mesh.odb NET_ECO_OUTPUT=$@ NET_ECO_WORK=$(TOP_DIR)/net_eco
+# Up to ten rounds. A round that leaves a violation, or a rule-check marker on the
+# spliced database, beside a held net frees that net for the next round, which
+# routes every listed net again. Clock nets, and from the sixth round every held
+# net, get a blockage at the marker instead.
+NET_ECO_RUN = $(TOP_ENV) NET_ECO_INPUT=$(TOP_DIR)/eco_mesh.odb NET_ECO_WORK=$(TOP_DIR)/net_eco
 $(TOP_DIR)/eco_net.odb: $(TOP_DIR)/net_eco.stamp
+	rm -rf $(TOP_DIR)/net_eco
 	mkdir -p $(TOP_DIR)/net_eco
-	nets="$$(cat $(TOP_DIR)/hold_eco_nets.txt) $(TOP_NET_ECO_NETS)"; routed=0; \
-	for round in 1 2 3; do \
+	nets="$$(cat $(TOP_DIR)/hold_eco_nets.txt) $(TOP_NET_ECO_NETS)"; clean=0; \
+	for round in 1 2 3 4 5 6 7 8 9 10; do \
+	    echo 0 > $(TOP_DIR)/net_eco/net_eco_blocked.txt; \
 	    $(NET_ECO_RUN) NET_ECO_PASS=def NET_ECO_NETS="$$nets" \
 	        $(TOP_ROUTE_OPENROAD) -log $(TOP_DIR)/net_eco/def_$$round.log flow/top_net_eco.tcl || exit 1; \
 	    if $(NET_ECO_RUN) NET_ECO_PASS=route NET_ECO_NETS="$$nets" \
 	        $(TOP_ROUTE_OPENROAD) -log $(TOP_DIR)/net_eco/route_$$round.log flow/top_net_eco.tcl; then \
-	        routed=1; break; \
+	        $(NET_ECO_RUN) NET_ECO_PASS=splice NET_ECO_NETS="$$nets" \
+	            $(TOP_ROUTE_OPENROAD) -log $(TOP_DIR)/net_eco/splice_$$round.log flow/top_net_eco.tcl || exit 1; \
+	        cp $(TOP_DIR)/net_eco/net_eco_splice.txt $(TOP_DIR)/net_eco/net_eco_splice_$$round.txt; \
+	        if $(NET_ECO_RUN) NET_ECO_PASS=check NET_ECO_ROUND=$$round NET_ECO_NETS="$$nets" \
+	            $(TOP_ROUTE_OPENROAD) -log $(TOP_DIR)/net_eco/check_$$round.log flow/top_net_eco.tcl; then \
+	            clean=1; break; \
+	        fi; \
+	        cp $(TOP_DIR)/net_eco/net_eco_check.txt $(TOP_DIR)/net_eco/net_eco_check_$$round.txt; \
 	    fi; \
 	    freed="$$(cat $(TOP_DIR)/net_eco/net_eco_freed.txt)"; \
-	    test -n "$$freed" || exit 1; \
-	    echo "net eco: round $$round freed $$freed"; \
+	    blocked="$$(cat $(TOP_DIR)/net_eco/net_eco_blocked.txt)"; \
+	    test -n "$$freed" -o "$$blocked" -gt 0 || exit 1; \
+	    echo "net eco: round $$round freed $$freed, $$blocked blockages"; \
 	    nets="$$nets $$freed"; \
 	done; \
-	test $$routed -eq 1 || exit 1; \
-	$(NET_ECO_RUN) NET_ECO_PASS=splice NET_ECO_NETS="$$nets" \
-	    $(TOP_ROUTE_OPENROAD) -log $(TOP_DIR)/net_eco/splice.log flow/top_net_eco.tcl
-	cat $(TOP_DIR)/net_eco/net_eco_splice.txt
+	test $$clean -eq 1 || exit 1
+	cat $(TOP_DIR)/net_eco/net_eco_splice.txt $(TOP_DIR)/net_eco/net_eco_check.txt
+	cp $(TOP_DIR)/net_eco/net_eco_spliced.odb $@
 
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/eco_net.odb FORCE
 	$(call stamp,$< flow/top_final.tcl flow/top_check.tcl flow/asap7.tcl $(TOP_SDC) $(TOP_VIEWS) scripts/clock_gates.tcl)

@@ -52,9 +52,11 @@ set buffer_cell BUFx2_ASAP7_75t_R
 set buffer_delay [dict create ss 26.0 tt 16.0 ff 11.0]
 set max_chain 8
 
-# Flat timing reads hold out of the partitions about 4 ps worse than the
-# partition's timing model (run G2 at FF), so those paths are held to a margin.
-set partition_hold_margin 5.0
+# Flat timing reads hold out of the partitions worse than the partition's timing
+# model does: by up to 12.3 ps at FF over the 869 endpoints under 30 ps on run G4
+# (10 ps on average, in every partition). Those paths are held to that loss and a
+# little more.
+set partition_hold_margin 14.0
 
 proc corner_slacks {side limit} {
     # endpoint pin name -> slack in ps at each corner, clk-to-clk paths under the

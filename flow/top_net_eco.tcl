@@ -93,6 +93,18 @@ if {$pass eq "route"} {
     read_lef $::env(PARTITION_LEF)
     read_def $work/net_eco_held.def
     set block [ord::get_db_block]
+    set blockages 0
+    set blockage_lines {}
+    if {[file exists $work/net_eco_blockages.txt]} {
+        set handle [open $work/net_eco_blockages.txt]
+        while {[gets $handle line] >= 0} {
+            lassign $line layer xl yl xh yh
+            odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $xl $yl $xh $yh
+            lappend blockage_lines $line
+            incr blockages
+        }
+        close $handle
+    }
 
     set nets [listed_nets]
     foreach net $nets {
@@ -108,7 +120,8 @@ if {$pass eq "route"} {
             incr regular
         }
     }
-    puts $log "regular nets: $regular, special boxes: [tcl::mathop::+ {*}[dict values $boxes_before]]"
+    puts $log "regular nets: $regular, special boxes: [tcl::mathop::+ {*}[dict values $boxes_before]],\
+        blockages from the rule check: $blockages"
 
     source flow/top_layers.tcl
     set start [clock milliseconds]
@@ -169,6 +182,46 @@ if {$pass eq "route"} {
         }
         close $handle
         puts $log "held nets named by the violations: [llength $freed] ($freed)"
+
+        # A violation against a blockage shows that a rerouted net needs that place
+        # (run G5, seventh round: a pin's access beside two blockages). Those
+        # blockages go, and the held nets that they kept away are freed instead.
+        set hits {}
+        set units [$block getDbUnitsPerMicron]
+        set handle [open $work/net_eco_drc.rpt]
+        set obstructed 0
+        while {[gets $handle line] >= 0} {
+            if {[regexp {^\s*srcs:} $line]} {
+                set obstructed [string match *obstruction* $line]
+            } elseif {$obstructed && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                    $line -> xl yl xh yh layer]} {
+                lappend hits [list $layer {*}[lmap value [list $xl $yl $xh $yh] {expr {round($value * $units)}}]]
+            }
+        }
+        close $handle
+        set kept {}
+        foreach line $blockage_lines {
+            lassign $line layer xl yl xh yh held
+            set hit 0
+            foreach violation $hits {
+                lassign $violation violation_layer violation_xl violation_yl violation_xh violation_yh
+                if {$layer eq $violation_layer && $xl <= $violation_xh && $violation_xl <= $xh \
+                        && $yl <= $violation_yh && $violation_yl <= $yh} {
+                    set hit 1
+                }
+            }
+            if {!$hit} {
+                lappend kept $line
+            } elseif {$held ni $freed} {
+                lappend freed $held
+                puts $log "blockage dropped, held net freed: $line"
+            }
+        }
+        set handle [open $work/net_eco_blockages.txt w]
+        foreach line $kept {
+            puts $handle $line
+        }
+        close $handle
     }
     set handle [open $work/net_eco_freed.txt w]
     puts $handle $freed
@@ -404,7 +457,111 @@ if {$pass eq "splice"} {
     if {$faults} {
         error "net eco: $faults faults, see $work/net_eco_splice.txt"
     }
-    write_db $::env(NET_ECO_OUTPUT)
+    write_db $work/net_eco_spliced.odb
+    exit
+}
+
+# check
+# The router of the held copy checks no corner spacing between its new wires and
+# the held nets' special wires (run G4: 26 Corner Spacing markers at sign-off, each
+# beside a rerouted net). The router's rule check therefore runs again on the
+# spliced database over the rerouted nets' area, and the next round deals with
+# every net that a marker names beside a rerouted one.
+if {$pass eq "check"} {
+    read_db $work/net_eco_spliced.odb
+    set block [ord::get_db_block]
+    set nets [listed_nets]
+
+    set box {}
+    foreach net $nets {
+        foreach item [layer_boxes $net] {
+            set rects [expr {[lindex $item 0] eq "via" ? [lindex $item 1] : [list $item]}]
+            foreach rect $rects {
+                lassign $rect layer xl yl xh yh
+                if {![llength $box]} {
+                    set box [list $xl $yl $xh $yh]
+                }
+                lassign $box box_xl box_yl box_xh box_yh
+                set box [list [expr {min($xl, $box_xl)}] [expr {min($yl, $box_yl)}] \
+                    [expr {max($xh, $box_xh)}] [expr {max($yh, $box_yh)}]]
+            }
+        }
+    }
+    set halo [expr {2 * [$block getDbUnitsPerMicron]}]
+    lassign $box box_xl box_yl box_xh box_yh
+    set box [list [expr {$box_xl - $halo}] [expr {$box_yl - $halo}] [expr {$box_xh + $halo}] [expr {$box_yh + $halo}]]
+    set start [clock milliseconds]
+    drt::check_drc -box $box -output_file $work/net_eco_check.rpt -marker_name net_eco
+    puts $log [format "rule check over %s: %.1f s" $box [expr {([clock milliseconds] - $start) / 1000.0}]]
+
+    # A marker between two nets that were not routed again is the route's own and
+    # is left to sign-off, and so is a marker on one net alone: the check reported
+    # 368 of those on run G4 (end-of-line keep-outs and notches of 8 nm on M2),
+    # where sign-off's routing check reported only the 26 corner-spacing markers. A held net beside a rerouted one
+    # is freed for the next round, except a clock net, whose wires stay as the tree
+    # was balanced: the rerouted nets keep out of a small blockage there instead.
+    # After the fifth round every held net is treated so, because each freed net
+    # was routed anew and met other held nets (run G5: 8 markers after the fifth
+    # round, 13 after the sixth). A marker between two rerouted nets fails the stage.
+    set markers {}
+    set handle [open $work/net_eco_check.rpt]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^violation type: (.*)$} $line -> type]} {
+            set named {}
+        } elseif {[regexp {^\s*srcs:} $line]} {
+            set named [lmap {match name} [regexp -all -inline {net:(\S+)} $line] {set name}]
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+                -> xl yl xh yh layer]} {
+            lappend markers [list $type $named $layer $xl $yl $xh $yh]
+        }
+    }
+    close $handle
+
+    set freed {}
+    set blocked 0
+    set own 0
+    set unmended 0
+    set units [$block getDbUnitsPerMicron]
+    set grow 0.04
+    set blockages [open $work/net_eco_blockages.txt a]
+    foreach marker $markers {
+        lassign $marker type named layer xl yl xh yh
+        set rerouted [lmap name $named {expr {$name in $names ? $name : [continue]}}]
+        if {![llength $rerouted] || [llength [lsort -unique $named]] < 2} {
+            incr own
+            continue
+        }
+        set others [lmap name $named {expr {$name ni $names && $name ni {VDD VSS} ? $name : [continue]}}]
+        if {![llength $others]} {
+            incr unmended
+            puts $log "marker on rerouted nets only: $type, $named"
+            continue
+        }
+        puts $log "marker: $type on $layer at $xl $yl, $named"
+        foreach name $others {
+            if {[[$block findNet $name] getSigType] eq "CLOCK" || $::env(NET_ECO_ROUND) > 5} {
+                puts $blockages [list $layer {*}[lmap value [list [expr {$xl - $grow}] [expr {$yl - $grow}] \
+                    [expr {$xh + $grow}] [expr {$yh + $grow}]] {expr {round($value * $units)}}] $name]
+                incr blocked
+            } elseif {$name ni $freed} {
+                lappend freed $name
+            }
+        }
+    }
+    close $blockages
+    puts $log "markers on other nets only or on one net: $own"
+    puts $log "nets freed by the rule check: [llength $freed] ($freed)"
+    puts $log "blockages beside held nets: $blocked"
+    close $log
+    set handle [open $work/net_eco_freed.txt w]
+    puts $handle $freed
+    close $handle
+    set handle [open $work/net_eco_blocked.txt w]
+    puts $handle $blocked
+    close $handle
+    if {[llength $freed] || $blocked || $unmended} {
+        error "net eco: [llength $freed] nets to free, $blocked blockages, $unmended markers on rerouted nets only"
+    }
     exit
 }
 
