@@ -355,6 +355,16 @@ Runs
      - 25 corner-spacing markers
      - die 121,000
      - top-closure
+   * - top-closure-G5
+     - top
+     - run G with 14 ps of hold kept out of the partitions and the net ECO checked on the spliced top, full sign-off and flat timing (``765d99b``)
+     - +0.61 (sign-off)
+     - 0
+     - +4.35 (sign-off, worst corner)
+     - 0
+     - 10 corner-spacing markers in the routing check
+     - die 121,000
+     - top-closure
 
 Other records: ``partition-route`` (clock tree, routing and the partition's first full
 sign-off run), ``bank-count`` (cell counts and throughput at two and four banks) and

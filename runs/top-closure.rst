@@ -643,16 +643,141 @@ from 3.96% and 5.09% to 3.26% and 3.76% (369.7 mW, an estimate), still over 3%: 
 top's own share is 2.55% and 2.67%, and a partition drops 0.71% and 1.10% inside, over
 its 0.6% share on VSS.
 
+Run G5: hold margin out of the partitions, rule check on the spliced top
+------------------------------------------------------------------------
+
+Run G5 keeps run G's route and the port register ECO of run G4, and changes the two
+stages behind run G4's misses. ``make top-final`` rebuilt it from ``eco_skew.odb``.
+
+Hold out of the partitions (``flow/top_hold_eco.tcl``). A flat FF session in ``func``,
+on sign-off's netlists and parasitics of run G4 and the partition, listed the 869
+endpoints under 30 ps on paths out of the partitions. Compared endpoint by endpoint with
+the top's own sign-off, which times those paths through the partition's FF timing model,
+flat timing read them up to 12.3 ps worse, 10 ps on average, and between 11.9 and 12.3 ps
+at worst in each partition. The hold
+ECO's margin on those paths therefore went from 5 to 14 ps. With 89 endpoints under its trigger
+(46 on run G4), the stage weighed 38 clock leaves, made 28 leaf swaps (18), and put 174
+delay buffers (137) on the endpoints still under the margin, which left 347 nets to the
+net ECO (273).
+
+Net ECO (``flow/top_net_eco.tcl``). The router on the held copy sees no corner spacing
+against the held nets' special wires, so every round that routes clean is now checked
+on the spliced database with the router's own rule check (``drt::check_drc``), over the
+rerouted nets' area plus 2 um (about 485 x 134 um, 3.5 to 4 minutes at 12 threads). A
+marker between a rerouted net and a held one decides the next round. The held net is
+freed and routed with the others, or, where it is a clock net, a blockage 40 nm larger
+than the marker keeps the rerouted nets off that spot, so that no clock wire moves.
+Markers between two untouched nets, and markers on one net alone (368 on run G4, end of
+line keep-outs and 8 nm notches on M2, which sign-off's routing check did not report),
+are left to sign-off. Run on run G4's ``eco_net.odb`` as a bad input, the check found the
+same 26 corner-spacing markers as sign-off's routing check, named 18 held nets to free
+and 5 blockages, and failed.
+
+Freeing held nets did not converge: each freed net is routed anew and meets other held
+nets. From the sixth round every held net therefore gets a blockage. In the seventh
+round three blockages stood where rerouted nets had to pass, two of them at one pin's
+access, and the router shorted against them, so a blockage that a violation names is
+now dropped and its held net freed instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - router on the held copy
+     - rule check on the spliced top
+     - next round
+   * - 1
+     - 10 violations against held nets
+     - not run
+     - 10 nets freed
+   * - 2
+     - 8
+     - not run
+     - 2 freed
+   * - 3
+     - clean
+     - 32 markers
+     - 24 freed, 5 blockages at clock nets
+   * - 4
+     - 1
+     - not run
+     - 1 freed
+   * - 5
+     - clean
+     - 9
+     - 8 freed, 1 blockage
+   * - 6
+     - clean
+     - 13
+     - 13 blockages
+   * - 7
+     - 8, of them 4 against three blockages
+     - not run
+     - 2 freed, 3 blockages dropped and their 2 more nets freed
+   * - 8
+     - clean
+     - 10 (7 on M3, 2 on M2, 1 on M4)
+     - stage ends
+
+A ninth round, stopped to leave time for sign-off, still had 3 violations on the held
+copy after its first iterations. The stage now runs eight rounds and passes the eighth
+round's database on with its markers. Rounds 1 to 5 ran under ``make top-final``, and
+rounds 6 to 8 by hand with the stage's own passes and settings while the recipe was
+being extended: the sixth round's check was run again under the new rule, and round 7's
+blockage step was applied by hand to its violation report. ``make
+top-final`` then built the final stage and the GDS from the eighth round's database. The
+recipe of ``765d99b`` holds every one of these steps, but it has not been replayed from
+the first round.
+
+``make top-final`` built the final stage on the eighth round's database. The flow's
+check on the final SPEF:
+
+.. code-block:: text
+
+   func SS max wns 0.6    func SS min wns 18.8
+   func TT min wns 11.3   func FF min wns 4.3
+
+``signoff run signoff/spmv_top.toml -j 8 --record`` on run G5 (beside the layout checks
+and flat timing) ended ``SIGNOFF OPEN spmv_top (not signed off): 27 passed; open: routing, drc``. Every check but routing and DRC passes, among
+them slack, clocks, electrical, ir and LVS:
+
+.. code-block:: text
+
+   slack       54 of 54 items passed (setup +0.61 ps at SS, hold +4.35 ps at FF)
+   clocks      33 of 33 items passed (port registers: 55.22 ps at worst, against 55.55 ps)
+   routing     rules/Corner_Spacing/M2: 2, M3: 7, M4: 1
+   drc         rule/M2.S.6: 2, rule/M3.S.6: 7 (corner-to-corner spacing of 20 nm, on the 242 windows that the deck ran on)
+
+The ten routing markers are the ten that the net ECO's check left after its eighth
+round, at the same places (``_05158_`` and ``net6490`` on M4 at 207.132, 101.028 um).
+The worst setup and hold path of each corner in ``func`` are in ``top-g5-paths.txt``
+(``scripts/path_excerpts.py`` on sign-off's reports).
+
+``make flat-timing`` on sign-off's netlists and parasitics of run G5 and the partition
+passed every mode and corner, the first time on the top:
+
+.. code-block:: text
+
+                               worst (ps) setup across (ps)  hold across (ps)
+   mode   corner result    setup     hold     into   out of     into   out of
+   func   SS     pass        0.6     11.3     25.2     41.0    120.6     11.3
+   func   TT     pass      174.4      8.3    360.3    221.4     63.9      8.3
+   func   FF     pass      260.5      4.3    545.8    327.5     31.4      5.7
+
+Hold out of the partitions at FF rose from -1.0 ps on run G4 to +5.7 ps. Shift and bist
+pass with the same or larger slack. The project's layout checks
+(``make build/signoff_run/layout.status``) passed as on run G4, with the same figures,
+except the drop at 1.25 times full load, which is unchanged at 3.26% on VDD and 3.76% on
+VSS, since the mesh is run G4's.
+
 Open
 ----
 
-- Corner spacing on M2 and M3 beside the net ECO's wires (run G4, 26 in the routing
-  check and 25 in DRC).
-- The port registers pass by 0.27 ps at SS on run G4. The four early ones hang on an RVT
-  leaf and can only move in through the mean.
-- The drop at 1.25 times full load (run G4: 3.26% and 3.76%).
-- Flat timing at FF: one path out of partition 3 misses hold by 1.0 ps (run G4), with
-  5 ps kept on those paths in the top's hold ECO.
+- Corner spacing beside the net ECO's wires: run G5, 10 in the routing check (26 on run
+  G4) and 9 in DRC (25 on run G4).
+- The port registers pass by 0.33 ps at SS on run G5 (0.27 ps on run G4). The four early
+  ones hang on an RVT leaf and can only move in through the mean.
+- The drop at 1.25 times full load (runs G4 and G5: 3.26% and 3.76%).
 
 .. list-table::
    :header-rows: 1
@@ -734,6 +859,13 @@ Open
      - +4.18 (worst corner)
      - +4.18 (worst corner)
      - 0 at every corner (sign-off's clocks, 55.28 ps at worst)
+   * - G5
+     - ``765d99b``
+     - sign-off
+     - +0.61
+     - +18.1
+     - +4.35
+     - 0 at every corner (sign-off's clocks, 55.22 ps at worst)
 
 .. figure:: ../doc/pictures/spmv_top_congestion_closure.png
 

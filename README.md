@@ -9,8 +9,8 @@ the SS corner with the team's own Yosys and OpenROAD scripts, driven by make.
 
 ![spmv_top, routed](doc/pictures/spmv_top_final.png)
 
-The routed top of run G4 (run G's route through the ECO stages, `make top-final` at commit
-`890949b`, 550 x 220 um die): eight partitions (light blue) with the north row mirrored,
+The routed top of run G5 (run G's route through the ECO stages, `make top-final` at commit
+`765d99b`, 550 x 220 um die): eight partitions (light blue) with the north row mirrored,
 the vector unit (orange) at the spine's centre, and the register file and TAP at the west
 end. The signed-off partition of `4b81460` is drawn in
 `doc/pictures/spmv_partition_final.png` (`make pictures`): the four SRAMs (black) on the
@@ -20,21 +20,22 @@ column stage (green) under the stream ports on the north edge.
 **Status: the partition is signed off; the top is not, and release 1.0 has not been
 made.** The partition built by the scripts of commit `4b81460` ended in `SIGNOFF PASS
 spmv_partition: 28 passed`, recorded in `runs/signoff.csv`. No single `make signoff` from
-a clean checkout has yet run both levels. The top's last sign-off run is run G4 (`make
-top-final` at `890949b`, recorded): 27 checks pass, among them setup and hold at every
-corner and mode (+0.67 ps and +4.18 ps), the port registers, slew and the static drop fed
-at the bumps, with LVS clean. It fails routing and DRC on 25 corner-to-corner spacing
-markers on M2 and M3, all beside wires that the net ECO stage routed. Static drop at 1.25
-times full load misses 3% on both rails (3.26% and 3.76%). Every miss is listed in
-`signoff/pending`. Release 1.0 waits for the corner-spacing fix and a clean `make
-signoff`.
+a clean checkout has yet run both levels. The top's last sign-off run is run G5 (`make
+top-final` at `765d99b`, recorded), which ended `SIGNOFF OPEN spmv_top (not signed off): 27 passed; open: routing, drc`: every check passes except
+routing and DRC, among them setup and hold at every corner and mode (+0.61 ps and +4.35
+ps), the port registers, slew, the static drop fed at the bumps and LVS. Routing and DRC
+fail on 10 corner-to-corner spacing markers on M2 to M4 (26 on run G4), all beside wires
+that the net ECO stage routed again. Flat timing across both levels now passes every mode
+and corner. Static drop at 1.25 times full load misses 3% on both rails (3.26% and
+3.76%). Every miss is listed in `signoff/pending`. Release 1.0 waits for the
+corner-spacing fix and a clean `make signoff`.
 
 ## Targets and results
 
 Each figure names the run and the commit whose scripts built the layout it was measured
-on. Runs E, G, G2 and G4 are the top's closure runs (`runs/top-closure.rst`); run E is an
-earlier full sign-off, on the partition of `7015570`, and run G4 takes run G's route
-through the ECO stages of `890949b`. The partition of `4b81460` is the rebuild after the
+on. Runs E, G, G2, G4 and G5 are the top's closure runs (`runs/top-closure.rst`); run E
+is an earlier full sign-off, on the partition of `7015570`, and runs G4 and G5 take run
+G's route through the ECO stages of `890949b` and `765d99b`. The partition of `4b81460` is the rebuild after the
 bank's reset fix with the frozen outline (`runs/bank-reset.rst`), signed off with
 `signoff run signoff/spmv_partition.toml -j 4 --record`.
 
@@ -44,25 +45,25 @@ bank's reset fix with the frozen outline (`runs/bank-reset.rst`), signed off wit
 | core clock, partition, setup at SS | 1.111 ns, 5% OCV, 33 ps uncertainty | +14.7 ps, all modes | sign-off, partition of `4b81460` | met |
 | hold, partition, every corner | no violation, 8 ps uncertainty | +16.8 ps | sign-off, partition of `4b81460` | met |
 | partition die area | at most 10,870 um2 | 10,868.6 um2 (127.386 x 85.32 um) | sign-off, partition of `4b81460` | met (10,892 um2 on `556a5d9`, before the outline was frozen) |
-| core clock, top, setup | as the partition | +0.67 ps (every mode) | sign-off, run G4, `890949b` | met |
-| hold, top | no violation | +4.18 ps (worst over SS, TT and FF, every mode) | sign-off, run G4, `890949b` | met |
-| port registers, top | within 55.6 ps of the mean arrival | 55.28 ps at worst (run G2: 18 outside at SS, up to 88.2 ps) | sign-off's clocks, run G4 | met |
-| clock-pin slew at TT | at most 60 ps | passes | sign-off's clocks, run G4 | met |
-| slew and capacitance | Liberty's limits | clean at both levels (run G2: 1 pin at 326.6 ps against 320 ps at SS) | sign-off, `4b81460` and run G4 | met |
-| top die area | at most 121,000 um2 | 121,000 um2 (550 x 220 um) | sign-off's goals, run G4 | met |
+| core clock, top, setup | as the partition | +0.61 ps (every mode) | sign-off, run G5, `765d99b` | met |
+| hold, top | no violation | +4.35 ps (worst over SS, TT and FF, every mode) | sign-off, run G5, `765d99b` | met |
+| port registers, top | within 55.6 ps of the mean arrival | 55.22 ps at worst (run G2: 18 outside at SS, up to 88.2 ps) | sign-off's clocks, run G5 | met |
+| clock-pin slew at TT | at most 60 ps | passes | sign-off's clocks, run G5 | met |
+| slew and capacitance | Liberty's limits | clean at both levels (run G2: 1 pin at 326.6 ps against 320 ps at SS) | sign-off, `4b81460` and run G5 | met |
+| top die area | at most 121,000 um2 | 121,000 um2 (550 x 220 um) | sign-off's goals, run G5 | met |
 | partition utilization | 56%, within 3 points | 55.4% | sign-off's cell and core areas, `4b81460` | met |
-| SLVT share | at most 32% per level | partition 2.9%, top 0.6% | `make vt-mix`, partition of `4b81460`, run G4 | met |
-| static IR drop at the workload's power | 0.6% partition, 1.8% top | partition 0.49%; top VDD 1.37%, VSS 1.44% fed at its bumps (run G2: VSS 2.14%) | sign-off, `4b81460` and run G4 | met |
-| static IR drop at 1.25 times full load | 3% per rail, both levels added | VDD 3.26%, VSS 3.76% at 369.7 mW (estimate) | `make ir-full-load`, run G4 and the partition of `4b81460` | missed |
-| DRC and LVS | clean | partition clean; top: LVS clean, 25 corner-to-corner spacing markers on M2 and M3 (runs G and G2 clean) | sign-off, `4b81460` and run G4 | missed at the top |
-| scan shift | every chain shifts | partition 8 chains, top 72 chains | `make scan-shift-partition` on `4b81460`, `make scan-shift-top` on run G4 | met |
-| four-state reset | no unknown control output | 0 unknown samples | `make xcheck-partition` on `4b81460`, `make xcheck-top` on run G4 | met |
-| memory BIST | passes, fails on an injected fault | passes on the final netlists, a stuck bit in every partition flagged | sign-off's gatesim, `4b81460` and run G4 | met |
-| idle standard-cell power | at most 15% of full load | 3.9% | `make power-ratio`, run G4 and the partition of `4b81460` | met |
-| partial-load power, two partitions | at most 40% of full load | 26.3% | `make power-ratio`, run G4 and the partition of `4b81460` | met |
-| SRAM enables only on accessing cycles | by rule | no enable without an access, and no access without an enable, in the workload, idle and partial runs (idle: 10,120 read and 14,232 write enables) | `make sram-enables` on the final netlists of run G4 and the partition of `4b81460` | met |
-| channels between partitions | at most 10 um | 9.99 um | `make channels`, run G4 | met |
-| flat timing | no violation across the levels | SS and TT pass in every mode; FF: hold -1.0 ps on 1 path out of a partition into the drain slice (run G2: -3.5 ps on 7) | `make flat-timing`, run G4 and the partition of `4b81460` | missed at FF |
+| SLVT share | at most 32% per level | partition 2.9%, top 0.6% | `make vt-mix`, partition of `4b81460`, run G5 | met |
+| static IR drop at the workload's power | 0.6% partition, 1.8% top | partition 0.49%; top VDD 1.37%, VSS 1.44% fed at its bumps (run G2: VSS 2.14%) | sign-off, `4b81460` and run G5 | met |
+| static IR drop at 1.25 times full load | 3% per rail, both levels added | VDD 3.26%, VSS 3.76% at 369.7 mW (estimate) | `make ir-full-load`, run G5 (the mesh of run G4) and the partition of `4b81460` | missed |
+| DRC and LVS | clean | partition clean; top: LVS clean, 9 corner-to-corner spacing markers on M2 and M3 in DRC (in the 242 of 1,210 windows that its deck ran on) and 10 on M2 to M4 in the routing check (run G4: 25 and 26; runs G and G2 clean) | sign-off, `4b81460` and run G5 | missed at the top |
+| scan shift | every chain shifts | partition 8 chains, top 72 chains | `make scan-shift-partition` on `4b81460`, `make scan-shift-top` on run G5 | met |
+| four-state reset | no unknown control output | 0 unknown samples | `make xcheck-partition` on `4b81460`, `make xcheck-top` on run G5 | met |
+| memory BIST | passes, fails on an injected fault | passes on the final netlists, a stuck bit in every partition flagged | sign-off's gatesim, `4b81460` and run G5 | met |
+| idle standard-cell power | at most 15% of full load | 3.9% | `make power-ratio`, run G5 and the partition of `4b81460` | met |
+| partial-load power, two partitions | at most 40% of full load | 26.3% | `make power-ratio`, run G5 and the partition of `4b81460` | met |
+| SRAM enables only on accessing cycles | by rule | no enable without an access, and no access without an enable, in the workload, idle and partial runs (idle: 10,120 read and 14,232 write enables) | `make sram-enables` on the final netlists of run G5 and the partition of `4b81460` | met |
+| channels between partitions | at most 10 um | 9.99 um | `make channels`, run G5 | met |
+| flat timing | no violation across the levels | every mode and corner passes: setup +0.6 ps at SS, hold +4.3 ps at FF, +5.7 ps on paths out of the partitions (run G4: -1.0 ps there) | `make flat-timing`, run G5 and the partition of `4b81460` | met |
 | size | 32,300 cells per partition, 17,200 of the top's own | 32,371 and 21,733 after synthesis | sign-off's size check (1.5 times, without buffers), `4b81460` and run E | within sign-off's bar; the top is over its planned size |
 
 ## What is closed and what is open
@@ -72,38 +73,39 @@ included, recorded) on the layout of `4b81460`, with the bank's pipeline enables
 the reset, 20 ps of hold margin and the frozen outline. Its scan shift (8 chains) and
 four-state reset pass on that final netlist.
 
-Closed for the top (run G4, layout of `890949b`, unless named): GDS; sign-off's lock,
+Closed for the top (run G5, layout of `765d99b`, unless named): GDS; sign-off's lock,
 size, structure, design, crossings, equiv, rtl, bench, gatesim, coverage, mutants,
 placement, macros, grid, parasitics, corners, power, ir, clocks, electrical, slack,
-constrained, exceptions, sdc, lvs, levels and goals; the project's scan shift (72
-chains), four-state reset, Vt mix, channels, power ratios (idle 3.9%, partial 26.3%),
-SRAM enable counts and idle check on run G4's final netlists; `make views` on run G2.
-Run G4 closed three misses of run G2 with stages on the routed database
-(`runs/top-closure.rst`): threshold swaps of the clock cells above the late port
-registers, judged at SS alone (port registers 55.28 ps at worst, against 88.2 ps); the
-M8 and M9 mesh drawn again with three straps of each rail under every bump (VSS drop
-1.44%, against 2.14%); and the three stream inputs that detoured round a partition
-routed again on M7 (no slew violator, against 326.6 ps).
+constrained, exceptions, sdc, lvs, levels and goals; flat timing across both levels in
+every mode and corner; the project's scan shift (72 chains), four-state reset, Vt mix,
+channels, power ratios (idle 3.9%, partial 26.3%), SRAM enable counts and idle check on
+run G5's final netlists; `make views` on run G2. Run G4 closed three misses of run G2
+with stages on the routed database (`runs/top-closure.rst`): threshold swaps of the clock
+cells above the late port registers, judged at SS alone; the M8 and M9 mesh drawn again
+with three straps of each rail under every bump (VSS drop 1.44%, against 2.14%); and the
+three stream inputs that detoured round a partition routed again on M7 (no slew
+violator, against 326.6 ps). Run G5 closed flat timing: flat timing read hold out of the
+partitions up to 12.3 ps worse than the partition's timing model on run G4, so the hold
+ECO now keeps 14 ps on those paths, and hold there went from -1.0 ps to +5.7 ps at FF.
 
 Open, each with its figure in `signoff/pending`:
-- Routing and DRC on run G4: 25 corner-to-corner spacing markers on M2 and M3, all beside
-  wires that the net ECO routed on its copy of the top, where every other net is held as
-  a special net, against whose wires the router checks no corner spacing. The rerouted
-  nets are the 273 nets of the hold ECO's 137 buffers, three stream inputs and nine held nets
-  freed by the router's own violations. Runs G and G2 were clean.
-- The port registers pass by 0.27 ps at SS. The four earliest hang on an RVT leaf, which
-  no threshold swap can slow.
-- Flat timing on run G4: SS and TT pass in every mode; at FF one path out of partition 3
-  into the drain slice misses hold by 1.0 ps (run G2: 3.5 ps on 7 paths), with the hold
-  ECO's 5 ps margin on paths out of the partitions. This is its third recorded attempt.
-- Static drop at 1.25 times full load: 3.26% and 3.76% against 3% on run G4 (3.96% and
-  5.09% on run G2). The top's share is 2.55% and 2.67%, and a partition drops 1.10% on
-  VSS inside, over its 0.6% share, so the target needs a denser partition grid, a lower
-  full-load power or both.
+- Routing and DRC on run G5: 10 corner-to-corner spacing markers (2 on M2, 7 on M3, 1 on
+  M4), all beside wires that the net ECO routed again on its copy of the top, where every
+  other net is held as a special net, against whose wires the router checks no corner
+  spacing. The stage now checks the spliced top with the router's rule check and, for
+  each marker, frees the held net or keeps the rerouted ones off that spot in the next
+  round. Its eight rounds took the count from 32 to 10, but did not reach zero. Runs G
+  and G2, which had no net ECO, were clean. This is the second recorded attempt.
+- The port registers pass by 0.33 ps at SS. The four earliest hang on an RVT
+  leaf, which no threshold swap can slow.
+- Static drop at 1.25 times full load: 3.26% and 3.76% against 3% on run G5, with run
+  G4's mesh (3.96% and 5.09% on run G2). The top's share is 2.55% and 2.67%, and a
+  partition drops 1.10% on VSS inside, over its 0.6% share, so the target needs a denser
+  partition grid, a lower full-load power or both.
 - Five mutants survive sign-off's draw: three that show only in power, which `make
   idle-check` catches on the RTL, and two that no legal input shows.
-- `make signoff` from a clean checkout would rebuild both levels and the net ECO's three
-  rounds. It has not been run, and its wall time is unknown.
+- `make signoff` from a clean checkout would rebuild both levels and the net ECO's eight
+  rounds (about 25 minutes each). It has not been run, and its wall time is unknown.
 
 RTL freeze was declared at commit `0e3826d`. Since then one RTL change was made, in the
 bank, for the failing SRAM enable check (`runs/bank-reset.rst`).
@@ -112,9 +114,9 @@ CI runs on every landing (`bash .ci/run`): sign-off's lock, design, bench, mutan
 coverage checks on the top, lock, design, bench and coverage on the partition, the unit
 benches and their bad input, the partition flow through placement with
 `scripts/check_floorplan.tcl`, and `signoff run --early` on both levels, the function
-checks beside the partition build. It passed in a clean clone of `890949b` with an empty
-HOME in 927 s (15.5 minutes, beside the top's sign-off and layout checks). Later commits
-change only records and documents.
+checks beside the partition build. It passed in a clean clone of `765d99b` with an empty
+HOME in 902 s (15 minutes, beside the top's sign-off and layout checks). Later commits
+change only records, documents and `scripts/path_excerpts.py`, which CI does not run.
 
 ## Using it
 
