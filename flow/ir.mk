@@ -27,7 +27,7 @@ IR_ENV = IR_OUT=$(IR_OUT) IR_POWERS=$(IR_OUT) IR_SCALE=$(IR_SCALE) IR_SUPPLY=$(I
 # inputs written by the power check and the top's mesh stage
 $(POWER_OUT)/workload_%.saif: $(POWER_OUT)/activity.stamp ;
 
-$(TOP_DIR)/bumps_%.loc: $(TOP_DIR)/eco_mesh.odb ;
+$(TOP_DIR)/bumps_%.loc: $(TOP_DIR)/eco_bump.odb ;
 
 # where the top's grid meets each partition
 $(IR_OUT)/feeds.done: $(IR_TOP_DB) scripts/ir_feeds.tcl
@@ -36,6 +36,8 @@ $(IR_OUT)/feeds.done: $(IR_TOP_DB) scripts/ir_feeds.tcl
 	touch $@
 
 # instance power at TT, every partition copy first, since the top takes their ratio
+$(IR_OUT)/partition_cells.box: $(IR_OUT)/partition_power.tbl ;
+
 $(IR_OUT)/partition_power.tbl: $(IR_PART_DB) $(IR_PART_DIR)/final.spef $(IR_PART_SAIFS) scripts/ir_power.tcl
 	@mkdir -p $(IR_OUT)
 	$(IR_ENV) IR_LEVEL=partition IR_DB=$(IR_PART_DB) IR_SPEF=$(IR_PART_DIR)/final.spef \
@@ -49,13 +51,28 @@ $(IR_OUT)/top_power.tbl: $(IR_OUT)/partition_power.tbl $(IR_TOP_DB) $(IR_TOP_DIR
 	    IR_SDC=constraints/$(TOP)_func.sdc IR_EXTRA_LIBERTY=$(IR_PART_DIR)/$(PART)_tt.lib IR_ACTIVITY=$(IR_TOP_SAIF) \
 	    $(IR_OPENROAD) -log $(IR_OUT)/top_power.log scripts/ir_power.tcl
 
+# each copy's power split over its feed vias, and the top with a load on each via
+$(IR_OUT)/loads.done: $(IR_OUT)/partition_power.tbl $(IR_OUT)/partition_cells.box $(IR_OUT)/feeds.done \
+    scripts/ir_via_loads.py
+	python3 scripts/ir_via_loads.py --cells $(IR_OUT)/partition_cells.box --powers $(IR_OUT) \
+	    --feeds $(IR_OUT)/feeds --copies $(IR_COPIES) --rails $(IR_RAILS)
+	touch $@
+
+$(IR_OUT)/top_loads.power: $(IR_OUT)/top_loads.odb ;
+
+$(IR_OUT)/top_loads.odb: $(IR_TOP_DB) $(IR_OUT)/loads.done scripts/ir_top_loads.tcl
+	IR_DB=$(IR_TOP_DB) IR_OUT=$(IR_OUT) IR_FEEDS=$(IR_OUT)/feeds IR_COPIES="$(IR_COPIES)" \
+	    $(IR_OPENROAD) -log $(IR_OUT)/top_loads.log scripts/ir_top_loads.tcl
+
 # drop on each rail
 $(IR_OUT)/partition_drop_%.tbl: $(IR_OUT)/partition_power.tbl $(IR_OUT)/feeds.done $(IR_PART_DB) scripts/ir_grid.tcl
 	$(IR_ENV) IR_LEVEL=partition IR_NET=$* IR_DB=$(IR_PART_DB) IR_FEEDS=$(IR_OUT)/feeds IR_COPIES="$(IR_COPIES)" \
 	    $(IR_OPENROAD) -log $(IR_OUT)/partition_grid_$*.log scripts/ir_grid.tcl
 
-$(IR_OUT)/top_drop_%.tbl: $(IR_OUT)/top_power.tbl $(IR_TOP_DB) $(IR_TOP_DIR)/bumps_%.loc scripts/ir_grid.tcl
-	$(IR_ENV) IR_LEVEL=top IR_NET=$* IR_DB=$(IR_TOP_DB) IR_BUMPS=$(IR_TOP_DIR)/bumps_$*.loc \
+$(IR_OUT)/top_drop_%.tbl: $(IR_OUT)/top_power.tbl $(IR_OUT)/top_loads.odb $(IR_OUT)/top_loads.power \
+    $(IR_TOP_DIR)/bumps_%.loc scripts/ir_grid.tcl
+	$(IR_ENV) IR_LEVEL=top IR_NET=$* IR_DB=$(IR_OUT)/top_loads.odb IR_COPIES="$(IR_COPIES)" \
+	    IR_BUMPS=$(IR_TOP_DIR)/bumps_$*.loc \
 	    $(IR_OPENROAD) -log $(IR_OUT)/top_grid_$*.log scripts/ir_grid.tcl
 
 ir_summary = python3 scripts/ir_full_load.py --partition-power $(IR_OUT)/partition_power.tbl \
@@ -76,7 +93,7 @@ ir-full-load-bad-input:
 	$(MAKE) -j $(IR_JOBS) $(IR_TABLES)
 	@mkdir -p $(IR_BAD)
 	status=0; pids=; for rail in $(IR_RAILS); do \
-	    $(IR_ENV) IR_OUT=$(IR_BAD) IR_LEVEL=top IR_NET=$$rail IR_DB=$(IR_TOP_DB) \
+	    $(IR_ENV) IR_OUT=$(IR_BAD) IR_LEVEL=top IR_NET=$$rail IR_DB=$(IR_OUT)/top_loads.odb IR_COPIES="$(IR_COPIES)" \
 	        IR_BUMPS=$(IR_TOP_DIR)/bumps_$$rail.loc IR_OVERRIDE=tests/cases/ir_full_load_west_bumps.tcl \
 	        $(IR_OPENROAD) -log $(IR_BAD)/top_grid_$$rail.log scripts/ir_grid.tcl & pids="$$pids $$!"; \
 	done; \

@@ -28,7 +28,7 @@ define top_check
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-eco top-hold-eco top-skew-eco top-net-fix \
-    top-mesh-eco top-net-eco top-final top-clocks top-clean
+    top-mesh-eco top-net-eco top-bump-eco top-final top-clocks top-clean
 
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
@@ -43,6 +43,7 @@ top-skew-eco: $(TOP_DIR)/eco_skew.odb
 top-mesh-eco: $(TOP_DIR)/eco_mesh.odb
 top-net-eco: $(TOP_DIR)/eco_net.odb
 top-net-fix: $(TOP_DIR)/eco_fix.odb
+top-bump-eco: $(TOP_DIR)/eco_bump.odb
 top-final: $(TOP_DIR)/final.gds
 top-clocks: $(TOP_DIR)/clocks.done
 
@@ -146,13 +147,14 @@ $(TOP_DIR)/eco_hold.odb: $(TOP_DIR)/hold_eco.stamp
 	    $(TOP_ROUTE_OPENROAD) -log $(TOP_DIR)/hold_eco.log flow/top_hold_eco.tcl
 
 # the supply mesh above M7, where no signal runs, drawn again with three straps of
-# each rail under every bump; the bumps' feed points are written with it
+# each rail under every bump
+MESH_ECO_SETTINGS = BUMP_Y0=35.0 MESH_WIDTH=1.6
 $(TOP_DIR)/mesh_eco.stamp: $(TOP_DIR)/eco_hold.odb FORCE
-	$(call stamp,$< flow/top_mesh_eco.tcl flow/asap7.tcl)
+	$(call stamp,$< flow/top_mesh_eco.tcl flow/asap7.tcl,$(MESH_ECO_SETTINGS))
 
 $(TOP_DIR)/eco_mesh.odb: $(TOP_DIR)/mesh_eco.stamp
-	$(TOP_ENV) MESH_ECO_INPUT=$(TOP_DIR)/eco_hold.odb MESH_ECO_OUTPUT=$@ \
-	    $(TOP_OPENROAD) -log $(TOP_DIR)/mesh_eco.log flow/top_mesh_eco.tcl
+	$(TOP_ENV) $(MESH_ECO_SETTINGS) MESH_ECO_INPUT=$(TOP_DIR)/eco_hold.odb MESH_ECO_OUTPUT=$@ \
+	    MESH_ECO_BUMPS=$(TOP_DIR)/mesh_eco $(TOP_OPENROAD) -log $(TOP_DIR)/mesh_eco.log flow/top_mesh_eco.tcl
 
 # the hold ECO's nets, and stream nets that the global router sent round the
 # partitions on the lower layers, routed again over them on M7, on a copy of the
@@ -246,7 +248,19 @@ $(TOP_DIR)/eco_fix.odb: $(TOP_DIR)/net_fix.stamp
 	cat $(TOP_DIR)/net_fix/net_eco_splice.txt $(TOP_DIR)/net_fix/net_eco_check.txt
 	cp $(TOP_DIR)/net_fix/net_eco_spliced.odb $@
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/eco_fix.odb FORCE
+# The mesh once more, on the repaired database, for the drop at 1.25 times full load:
+# five bump rows from 10 um (four from 35 um before) and straps of 1.76 um (1.6 um).
+# The net ECO's database was built on the first mesh, so that stage stays as it was.
+# The bumps' feed points are written with this mesh.
+BUMP_ECO_SETTINGS = BUMP_Y0=10.0 MESH_WIDTH=1.76
+$(TOP_DIR)/bump_eco.stamp: $(TOP_DIR)/eco_fix.odb FORCE
+	$(call stamp,$< flow/top_mesh_eco.tcl flow/asap7.tcl,$(BUMP_ECO_SETTINGS))
+
+$(TOP_DIR)/eco_bump.odb: $(TOP_DIR)/bump_eco.stamp
+	$(TOP_ENV) $(BUMP_ECO_SETTINGS) MESH_ECO_INPUT=$(TOP_DIR)/eco_fix.odb MESH_ECO_OUTPUT=$@ \
+	    MESH_ECO_BUMPS=$(TOP_DIR) $(TOP_OPENROAD) -log $(TOP_DIR)/bump_eco.log flow/top_mesh_eco.tcl
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/eco_bump.odb FORCE
 	$(call stamp,$< flow/top_final.tcl flow/top_check.tcl flow/asap7.tcl $(TOP_SDC) $(TOP_VIEWS) scripts/clock_gates.tcl)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp

@@ -55,20 +55,29 @@ foreach name {VDD VSS} {
             }
         }
     }
+    # A special wire left without shapes would be written to DEF as an empty ROUTED
+    # statement, which the GDS step cannot read.
+    foreach swire [$net getSWires] {
+        if {[llength [$swire getWires]] == 0} {
+            odb::dbSWire_destroy $swire
+            dict incr removed wires
+        }
+    }
     puts "mesh_eco removed $name: $removed"
 }
 
 # bump mesh
 # Nine strap pairs per 50 um bump pitch put exactly three straps of each rail wholly
 # under every 16 um pad, VDD or VSS. VDD sits half a pair step before each bump centre
-# and VSS half a step after it, which leaves about 0.26 um between the outer straps and
-# the pad edge tolerance. The pitch is rounded to the 1 nm grid, so the pattern drifts
-# by 0.04 um across the die.
+# and VSS half a step after it. The pitch is rounded to the 1 nm grid, so the pattern
+# drifts by 0.04 um across the die. The first bump row and the strap width are the
+# stage's (BUMP_Y0, MESH_WIDTH). Straps wider than 1.77 um break the deck's 1 um space
+# between long M8 or M9 edges.
 set bump_pitch 50.0
 set bump_x0 25.0
-set bump_y0 35.0
+set bump_y0 $::env(BUMP_Y0)
 set pad_size 16.0
-set mesh_width 1.6
+set mesh_width $::env(MESH_WIDTH)
 set mesh_pitch [expr {round(1000 * $bump_pitch / 9) / 1000.0}]
 set mesh_spacing [expr {floor(100 * ($mesh_pitch / 2 - $mesh_width)) / 100}]
 set pair_step [expr {$mesh_width + $mesh_spacing}]
@@ -120,7 +129,8 @@ foreach name {VDD VSS} {
 }
 
 # feed points on each rail's own M9 straps under its bumps
-set out $::env(TOP_OUT)
+set out $::env(MESH_ECO_BUMPS)
+file mkdir $out
 set supply 0.70
 set die [$block getDieArea]
 foreach net {VDD VSS} parity {0 1} {

@@ -69,7 +69,9 @@ def main():
         "cycle to the workload's enable duty, at most one transition per cycle, every clock pin at",
         "its clock's full rate, and each SRAM at 2.5 mW. The top's ratio uses all 32 SRAMs.",
         "Each partition copy is fed at the M6-M7 vias that join it to the top, and the top at its",
-        "bumps, with each copy as one instance load. SRAM figures are estimates (typical-only model).",
+        "bumps. At the top, each copy draws its power through those vias, a cell's from the nearest",
+        "via of its rail and an SRAM's from the vias over it, and the drop at a copy is the worst of",
+        "its vias. SRAM figures are estimates (typical-only model).",
         "",
         "%-8s %10s %7s %12s %9s %14s" % ("level", "SRAM duty", "ratio", "full std mW", "SRAM mW",
                                          "%.2fx total mW" % options.scale),
@@ -95,7 +97,7 @@ def main():
     lines.append("")
 
     failures = []
-    lines.append("%-4s %-8s %16s %14s %10s %8s" % ("rail", "copy", "top at pins mV", "partition mV", "total mV", "total"))
+    lines.append("%-4s %-8s %16s %14s %10s %8s" % ("rail", "copy", "top at vias mV", "partition mV", "total mV", "total"))
     for rail, drop_path, top_path in zip(RAILS, options.partition_drop, options.top_drop):
         worst = None
         for copy in options.copies:
@@ -110,7 +112,7 @@ def main():
         total, copy, at_pins, inside = worst
         block = max(total, top_worst)
         percent = 100 * block / (1e3 * options.supply)
-        lines.append("%s worst %s: %.3f mV at the top's pins and %.3f mV inside, total %.3f mV (%.3f%%); "
+        lines.append("%s worst %s: %.3f mV at the top's vias and %.3f mV inside, total %.3f mV (%.3f%%); "
                      "the top's own worst %.3f mV (%.3f%%)" % (
                          rail, copy, at_pins, inside, total, 100 * total / (1e3 * options.supply),
                          top_worst, 100 * top_worst / (1e3 * options.supply)))

@@ -74,8 +74,8 @@ proc check_sources {file layer} {
 
 # Worst drop over the instance pins of the net, which is the worst anywhere on it,
 # since a resistive grid has its extremes where current enters or leaves. Returns
-# that drop and the drop at the pin node of each named instance.
-proc read_drops {file instances} {
+# that drop and the worst drop over the via loads of each named partition copy.
+proc read_drops {file copies} {
     global net supply
     set handle [open $file]
     gets $handle
@@ -88,18 +88,19 @@ proc read_drops {file instances} {
         if {$worst eq "" || $drop > $worst} {
             set worst $drop
         }
-        set name [lindex $fields 0]
-        if {$name in $instances} {
-            dict set pins $name $drop
+        if {[regexp {^ir_load_(.+)_(VDD|VSS)_[0-9]+$} [lindex $fields 0] -> copy]} {
+            if {![dict exists $pins $copy] || $drop > [dict get $pins $copy]} {
+                dict set pins $copy $drop
+            }
         }
     }
     close $handle
     if {$worst eq ""} {
         error "ir_grid: no node voltage in $file"
     }
-    foreach name $instances {
-        if {![dict exists $pins $name]} {
-            error "ir_grid: no voltage at the $net pins of $name in $file"
+    foreach copy $copies {
+        if {![dict exists $pins $copy]} {
+            error "ir_grid: no voltage at the $net via loads of $copy in $file"
         }
     }
     return [list $worst $pins]
@@ -118,19 +119,10 @@ if {$level eq "partition"} {
         puts $table [format "%s %s %.3f %.4f" $copy $net [expr {1e3 * $worst}] [expr {100 * $worst / $supply}]]
     }
 } else {
+    # the top's cells, and each partition copy's power on the loads over its vias
     load_powers $powers/top.power
-    set partitions {}
-    set handle [open $powers/partition_power.tbl]
-    gets $handle
-    while {[gets $handle line] >= 0} {
-        lassign $line copy duty ratio standard sram full scaled
-        set_pdnsim_inst_power -inst $copy -power [expr {1e-3 * $scaled}]
-        lappend partitions $copy
-    }
-    close $handle
-    if {[llength $partitions] == 0} {
-        error "ir_grid: no partition rows in $powers/partition_power.tbl"
-    }
+    load_powers $powers/top_loads.power
+    set partitions $::env(IR_COPIES)
 
     set sources $::env(IR_BUMPS)
     if {[info exists ::env(IR_OVERRIDE)] && $::env(IR_OVERRIDE) ne ""} {

@@ -97,6 +97,18 @@ proc write_powers {file} {
 }
 
 if {$level eq "partition"} {
+    # every instance's outline, by which its power is split over the feed vias
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set handle [open $out/partition_cells.box.new w]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        puts $handle [format "%s %.3f %.3f %.3f %.3f" [$inst getName] [expr {double([$box xMin]) / $dbu}] \
+            [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+    close $handle
+    file rename -force $out/partition_cells.box.new $out/partition_cells.box
+
     set table [open $out/partition_power.tbl.new w]
     puts $table "copy enable_duty ratio std_mw sram_mw full_mw scaled_mw"
     foreach {copy saif} $::env(IR_ACTIVITY) {
