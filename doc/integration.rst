@@ -101,9 +101,8 @@ signal pins, 1,609 on the south edge and 259 on the west edge. The exact order
 of every pin is the pin-order file listed under Views. The
 matrix streams of ``u_part{l}`` and ``u_part{l+4}`` enter under column ``l``.
 
-The block may be placed at ``R0`` or ``MY`` with no change to its supply, and
-at ``MX`` or ``R180`` only with the bump polarity swapped (section Supply and
-bumps).
+The block may be placed at ``R0``, ``MX``, ``MY`` or ``R180`` with no change to
+its supply (section Supply and bumps).
 
 
 Layers
@@ -129,23 +128,24 @@ the chip may route there.
    * - M7
      - north-south signals, among them every stream bit over the south row, the south pins, and supply straps of 0.544 um at a pitch of 5.4 um (VDD and VSS alternating every 2.7 um) over the whole die
    * - M8
-     - east-west supply mesh of 1.6 um straps, one VDD and one VSS strap in every 5.556 um (nine pairs per bump pitch), and no signal wire
+     - east-west supply mesh of 1.76 um straps, one VDD and one VSS strap in every 5.556 um (nine pairs per bump pitch), and no signal wire
    * - M9
      - north-south supply mesh as on M8, whose straps are the block's supply pins
 
-The strap widths and pitches in the table are those of run G6's GDS.
+The strap widths and pitches in the table are those of run G7's GDS.
 
 
 Supply and bumps
 ----------------
 
 The block has one supply, VDD, and its ground, VSS. Its supply pins are the M9
-straps of the mesh, 97 for each rail in run G6's abstract, each 1.6 um wide
+straps of the mesh, 97 for each rail in run G7's abstract, each 1.76 um wide
 and running the height of the core (y = 1.08 to 218.7 um). Each rail's straps
 lie at a pitch of 5.556 um, interleaved with the other rail's. The mesh is
-designed to be fed by bumps directly above it, on a 50 um grid of 11 columns and 4 rows with VDD and VSS alternating. The
-first site is at (25, 35) um from the block's south-west corner, and a site in
-column ``c`` and row ``r`` is VDD when ``c + r`` is even.
+designed to be fed by bumps directly above it, on a 50 um grid of 11 columns
+and 5 rows with VDD and VSS alternating. The first site is at (25, 10) um from
+the block's south-west corner, and a site in column ``c`` and row ``r`` is VDD
+when ``c + r`` is even.
 
 .. list-table::
    :header-rows: 1
@@ -154,21 +154,25 @@ column ``c`` and row ``r`` is VDD when ``c + r`` is even.
    * - row y (um)
      - VDD at x (um)
      - VSS at x (um)
-   * - 35 and 135
+   * - 10, 110 and 210
      - 25, 125, 225, 325, 425, 525
      - 75, 175, 275, 375, 475
-   * - 85 and 185
+   * - 60 and 160
      - 75, 175, 275, 375, 475
      - 25, 125, 225, 325, 425, 525
 
-That is 22 sites a rail. Each site was modelled as a 16 um pad, under which
-exactly three M9 straps of its own rail pass (runs G4 to G6, which keep one
-mesh, against two or three up to run G2). With 11 columns, a mirror about the
-north-south axis (``MY``) maps every site onto one of the same rail, while a
-mirror about the east-west axis (``MX``) or ``R180`` swaps the two rails. The
-die is 11 pitches wide and 4.4 high, so a copy abutted on the east continues
-the 50 um grid but meets the same rail at the joint (x = 525 and 575 in row
-35), and a copy abutted on the north lies 20 um off the grid of the one below.
+That is 28 VDD and 27 VSS sites. Each site was modelled as a 16 um pad, under
+which exactly three M9 straps of its own rail pass. The outer rows' pads reach
+to 2 um of the south and north edges. With 11 columns and 5 rows, a mirror about
+either axis, or ``R180``, maps every site onto one of the same rail. The die is
+11 pitches wide and 4.4 high, so a copy abutted on the east continues the 50 um
+grid but meets the same rail at the joint (x = 525 and 575 in row 10), and a
+copy abutted on the north lies 20 um off the grid of the one below. A copy must
+be placed with its south edge 10 um below a row of the chip's bump grid.
+
+Up to run G6 the map had 4 rows from y = 35 um (44 sites) and the straps were
+1.6 um wide. The five-row map and the wider straps were taken for the drop at
+1.25 times full load (section IR drop).
 
 
 Clocks
@@ -530,30 +534,33 @@ provide for it on top.
    * - top, bumps to partition pins
      - 1.8%
      - 2.25%
-     - VDD 1.37%, VSS 1.44%, at 191.8 mW (run G6, estimate)
-     - VDD 2.55%, VSS 2.67% (run G6, estimate)
+     - VDD 1.25%, VSS 1.22%, at 191.8 mW (run G7, estimate)
+     - VDD 0.76 to 0.91%, VSS 0.81 to 1.08% at the copies' worst vias, and 1.71% on VDD at a spine cell (run G7, estimate)
    * - partition, pins to cells
      - 0.6%
      - 0.75%
      - VDD 0.47%, VSS 0.49%, at 22.6 mW (partition of ``4b81460``, estimate)
-     - VDD 0.71 to 0.79%, VSS 1.10 to 1.13% over the eight copies (run G6, estimate)
+     - VDD 0.71 to 0.79%, VSS 1.10 to 1.13% over the eight copies (run G7, estimate)
    * - block
      - 2.4%
      - 3.0%
      - not summed
-     - VDD 3.26%, VSS 3.76%, at 369.8 mW (run G6), missed (estimate)
+     - VDD 1.71%, VSS 2.21%, at 369.8 mW (run G7, estimate)
 
 Sign-off measures each level alone at the workload's power. It feeds the top at
-its bump sites, 198 points a rail along the M9 straps under the bumps, and the
-partition over its 16 M6 pins of each rail. ``make ir-full-load`` raises the
-workload's activity to every bank reading and writing each cycle, counts each
-SRAM at 2.5 mW and scales the whole by 1.25. It adds each copy's own drop to
-the top's drop at that copy's pins, with the top fed at the same 198 points a
-rail (Essequibo-SPMV specification, section Drop at 1.25 times full load). On
-run G6 the worst sums are 22.8 mV on VDD at ``u_part6`` and 26.3 mV on VSS at
-``u_part1``, so the block misses its 3% on both rails. The top exceeds its
-share on both rails, and a partition exceeds its share on VSS in every copy
-and on VDD in some. Every IR figure counts the SRAMs, so each is an estimate.
+its bump sites, 252 points on VDD and 243 on VSS along the M9 straps under the
+bumps, and the partition over its 16 M6 pins of each rail. ``make ir-full-load``
+raises the workload's activity to every bank reading and writing each cycle,
+counts each SRAM at 2.5 mW and scales the whole by 1.25. At the top each copy
+draws its power through its own M6-M7 vias, and the copy's own drop is added to
+the top's drop at its worst via, with the top fed at the same points
+(Essequibo-SPMV specification, section Drop at 1.25 times full load). On run G7
+the worst sums are 11.7 mV on VDD at ``u_part3`` and 15.4 mV on VSS at
+``u_part0``, and the worst VDD point is one of the spine's cells at 11.9 mV, so
+the block meets its 3% on both rails with 5.6 mV to spare on VSS. The top stays
+within its share. A partition exceeds its share on VSS in every copy and on VDD
+in some, at its north rows beyond the last M6 pair. Every IR figure counts the
+SRAMs, so each is an estimate.
 
 
 Views

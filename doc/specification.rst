@@ -733,12 +733,17 @@ Power
 Grid and IR drop
 ~~~~~~~~~~~~~~~~
 
-Bumps on a 50 um grid, alternating VDD and VSS, cover the die, 44 sites and 22
-per rail. M8 and M9 carry a mesh fed at the bumps, modelled as feed points on
-the M9 straps under each bump. The mesh stage draws nine strap pairs per bump
-pitch, so that every bump has exactly three straps of its own rail under it,
-with three feed points on each (198 a rail). M7 straps join the mesh to the
-partitions' M6 pins and to the spine's rails.
+Bumps on a 50 um grid, alternating VDD and VSS, cover the die in five rows of
+11, the first row 10 um above the die's south edge and the first column 25 um
+from its west edge. That gives 55 sites, 28 VDD and 27 VSS. A 220 um die holds
+five rows of the grid only with the first row between 8 and 12 um, so that every
+16 um pad lies on the die. M8 and M9 carry a mesh fed at the bumps, modelled as
+feed points on the M9 straps under each bump. The mesh has nine strap pairs per
+bump pitch, so that every bump has exactly three straps of its own rail under
+it, with three feed points on each (252 on VDD, 243 on VSS). Its straps are
+1.76 um wide, the widest that keep the deck's 1 um space between long M8 or M9
+edges at that pitch. M7 straps join the mesh to the partitions' M6 pins and to
+the spine's rails.
 
 Static drop is linear in current, so 3% at 1.25 times full load is 2.4% at
 full load. It is shared as 1.8% for the top, from the bumps to the partition
@@ -781,7 +786,8 @@ Liberty and the extracted parasitics.
    * - SRAMs
      - 2.5 mW each, whatever their Liberty gives
    * - partitions, at the top
-     - the total of that copy's own run
+     - that copy's instance powers, each drawn through the nearest M6-M7 via of
+       its rail, and an SRAM's through the vias over it in equal parts
 
 ``r`` is one over the mean duty of the SRAM read and write enables in the
 workload window, so that every bank reads and writes each cycle. Each copy takes
@@ -794,9 +800,13 @@ are estimates, because their model is typical only.
 A partition copy is fed at the M6-M7 vias that join its pins to the top's M7
 straps. The top is fed at the points of ``bumps_VDD.loc`` and ``bumps_VSS.loc``,
 which the mesh stage writes on the M9 straps under each bump, and every point
-must lie on an M9 strap of its rail. The solver joins a partition's pins in one
-node, so the top's figure at the pins is the drop at that node. M8 and M9 take
-0.4 ohm a square, since the platform gives them no resistance.
+must lie on an M9 strap of its rail. At the top, a copy's supply pins are
+replaced by one small load on the M7 strap over each of its vias, since the
+solver would join the pins of a single instance at the middle of each pin
+shape and crowd the copy's whole current there. The top's figure for a copy is
+its worst via, which is added to the copy's worst drop inside wherever the two
+lie. M8 and M9 take 0.4 ohm a square, since the platform gives them no
+resistance.
 
 On runs top-closure-G5 and top-closure-G6 with the partition of run partition-reset-2, at 369.8 mW
 (estimate), the drop is 3.26% on VDD and 3.76% on VSS, over the limit. The top

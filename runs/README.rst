@@ -385,6 +385,16 @@ Runs
      - clean
      - die 121,000
      - release
+   * - top-closure-G7
+     - top
+     - run G6 with the mesh drawn again for five bump rows and 1.76 um straps, full sign-off (``SIGNOFF PASS``), every project check passing, the drop at 1.25 times full load at 1.71% and 2.21% (``e38f859``)
+     - +0.96 (sign-off)
+     - 0
+     - +4.33 (sign-off, worst corner)
+     - 0
+     - clean
+     - die 121,000
+     - top-closure, ir-full-load
 
 Other records: ``partition-route`` (clock tree, routing and the partition's first full
 sign-off run), ``bank-count`` (cell counts and throughput at two and four banks) and

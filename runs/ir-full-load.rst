@@ -1,11 +1,16 @@
 Static drop at 1.25 times full load
 ===================================
 
-``make ir-full-load`` was run on copies of the final databases, parasitics and
+The check passes on run G7 and the partition of ``4b81460``, with 1.71% on VDD and 2.21% on
+VSS against 3% (section Run G7). It failed on runs E to G6. Three attempts led there: the
+mesh geometry study, the mesh ECO of run G4, and on run G7 the partitions' load moved to
+their vias in the check together with the five-row bump map and wider straps in the layout.
+
+``make ir-full-load`` was first run on copies of the final databases, parasitics and
 abstract of run E's top (the route of ``13f5588`` rebuilt through the ECO stage of
 ``1e2083a``, see ``top-closure``) and of the partition of ``7015570``, with the
 workload activity that ``make power-ratio`` wrote for those netlists. The method is the
-specification's (Power, Drop at 1.25 times full load). The check fails on both rails.
+specification's (Power, Drop at 1.25 times full load). The check failed on both rails.
 
 Power
 -----
@@ -148,35 +153,158 @@ The top's own share at 1.25 times full load is still above 2.4%, and a partition
 drop (1.10%) is above its 0.6% share, so both levels need a denser grid or the full-load
 power must fall.
 
+Run G7: the partitions' load at their vias, and the bump map
+------------------------------------------------------------
+
+The top's solve took each partition copy as one instance, and the solver joins an
+instance's supply pin at the middle of each of its M6 pin shapes. A copy's current then
+ran along its pins to those points, through the few M6-M7 vias beside them. A separate
+session showed it on run G6: with the M8 and M9 resistance cut to a hundredth, so that the
+mesh no longer counts, the copies still read 2.2 to 8.4 mV at their pins, and the figure
+changed from copy to copy with the place of the M7 straps over the pins' middles. With the
+same copy's power spread in equal parts over small loads on its vias, they read 0.2 to
+0.9 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 and M9 at a hundredth of their resistance, run G6
+     - VDD at a copy (mV)
+     - VSS at a copy (mV)
+   * - each copy one instance
+     - 2.15 to 8.39
+     - 4.17 to 8.21
+   * - each copy's power on its vias, equal parts
+     - 0.23 to 0.92
+     - 0.22 to 0.49
+
+The check now replaces each copy's supply pins in a copy of the top's database by one
+load on the M7 strap over each of its vias (``scripts/ir_top_loads.tcl``). Each cell of
+the copy draws its power from the nearest via of its rail, and each SRAM from the vias
+over it in equal parts (``scripts/ir_via_loads.py``), with the instance powers of the
+partition's own solve. The top's figure for a copy is its worst via, and the total adds
+the copy's worst drop inside, wherever the two lie. On run G6 the check then read:
+
+.. code-block:: text
+
+   VDD worst u_part7: 10.681 mV at the top's vias and 5.201 mV inside, total 15.882 mV (2.269%); the top's own worst 12.260 mV (1.751%)
+   VSS worst u_part0: 13.131 mV at the top's vias and 7.900 mV inside, total 21.031 mV (3.004%); the top's own worst 13.131 mV (1.876%)
+   ir_full_load: FAIL
+
+VSS still missed by 0.03 mV, at the worst via of ``u_part0`` in the south-west corner.
+Two changes to the mesh were tried on copies of run G6's final database, each drawn by
+the mesh stage's script and solved by the corrected check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mesh
+     - bumps
+     - VDD
+     - VSS
+   * - 1.6 um straps, four bump rows from 35 um (run G6)
+     - 44
+     - 2.269%
+     - 3.004%
+   * - 1.76 um straps, four rows from 35 um
+     - 44
+     - 2.257%
+     - 2.806%
+   * - 1.76 um straps, five rows from 10 um
+     - 55
+     - 1.666%
+     - 2.206%
+
+Straps of 1.76 um are the widest that keep the deck's 1 um between long M8 or M9 edges
+(M8.S.8, M9.S.8) at nine pairs per bump pitch. The 220 um die holds five rows of the
+50 um grid when the first lies between 8 and 12 um, so that every 16 um pad stays on the
+die, and rows from 10 um give 55 bumps against 44 (28 VDD and 27 VSS). With the
+alternation and 11 columns, every orientation of the block then maps each site onto one of
+its own rail.
+
+Run G7 is run G6 with one stage more, ``bump_eco`` (``eco_bump.odb``), which draws the mesh
+again on the repaired database with both changes and writes the bumps' feed points. The
+script stops if anything below the mesh changes, so no signal wire moves. The first mesh
+stage stays where it was, since the net ECO's database was built on it. Its script now
+takes the first bump row and the strap width from make, and, rerun with the old values, it
+wrote a database identical byte for byte to run G6's. A special wire that the second
+drawing left empty was written to DEF as an empty ``ROUTED`` statement, which the GDS step
+could not read, so the script now removes empty special wires.
+
+``make build/signoff_run/layout.status`` on run G7 and the partition of ``4b81460``, at the
+same 369.8 mW, passed every layout check, the drop at 1.25 times full load included:
+
+.. code-block:: text
+
+   VDD worst u_part3: 6.277 mV at the top's vias and 5.384 mV inside, total 11.661 mV (1.666%); the top's own worst 11.947 mV (1.707%)
+   VSS worst u_part0: 7.540 mV at the top's vias and 7.900 mV inside, total 15.440 mV (2.206%); the top's own worst 10.382 mV (1.483%)
+   ir_full_load: PASS
+
+On VDD the worst point is one of the spine's own cells (1.71%). The top's worst via lies
+between 5.3 and 7.5 mV for every copy, within its 2.25% share at 1.25 times full load
+(15.75 mV). Each copy still drops 7.7 to 7.9 mV on VSS inside (1.10 to 1.13%), above its
+0.75% share, at its north rows beyond the last M6 pair. The total stays under 3% because
+the top uses less than its share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run G6, one load a copy
+     - run G6, loads at the vias
+     - run G7
+   * - VDD, top at the worst copy (mV)
+     - 17.849
+     - 10.681
+     - 6.277
+   * - VSS, top at the worst copy (mV)
+     - 18.662
+     - 13.131
+     - 7.540
+   * - VDD total (%)
+     - 3.261
+     - 2.269
+     - 1.707
+   * - VSS total (%)
+     - 3.762
+     - 3.004
+     - 2.206
+
 Bad inputs
 ----------
 
 ``make ir-full-load-bad-input`` solves the top again with the bumps of the die's west half
-alone (``tests/cases/ir_full_load_west_bumps.tcl``) and fails as it must:
+alone (``tests/cases/ir_full_load_west_bumps.tcl``) and fails as it must. On run G7:
 
 .. code-block:: text
 
-   FAIL VDD drops 35.023% of the supply, over 3.0%
-   FAIL VSS drops 40.386% of the supply, over 3.0%
-   VDD: 27.124 mV on every bump, 245.163 mV on the west half
-   VSS: 35.991 mV on every bump, 282.704 mV on the west half
+   FAIL VDD drops 29.710% of the supply, over 3.0%
+   FAIL VSS drops 28.669% of the supply, over 3.0%
+   VDD: 11.661 mV on every bump, 207.969 mV on the west half
+   VSS: 15.440 mV on every bump, 200.686 mV on the west half
 
-A drop table cut after four copies, given to ``scripts/ir_full_load.py`` by hand, ended
+On run E, before the loads moved to the vias, the same run read 35.0% and 40.4%.
+``scripts/ir_via_loads.py`` was given two bad inputs by hand: a power file with one more
+line for an instance that the partition does not hold ended in ``ir_via_loads: FAIL
+instance no_such_cell has power but no outline``, and an empty feed file in ``FAIL no feed
+via in .../u_part0_VSS.loc``, each with exit status 1. A drop table cut after four copies, given to ``scripts/ir_full_load.py`` by hand, ended
 in ``ir_full_load: FAIL ... has no row for u_part4 VSS`` with exit status 1, and one value
 set to ``nan`` ended in ``... is not a number``.
 
 Run time
 --------
 
-The whole check took 6 min 4 s from an empty output folder, while other builds loaded
-the machine: the partition's power (eight copies) and the feed points side by side, then
-the top's power beside the partition's two rails, then the top's two rails. The
-bad-input run took 2 min 1 s on the tables of that run.
+On run E the whole check took 6 min 4 s from an empty output folder, while other builds
+loaded the machine. On run G7 it took 22 minutes beside the top's sign-off run (eight
+jobs) and a build at low priority, with the loads' database (about two minutes) between
+the power and the top's two rails. The bad-input run took 2 min 1 s on the tables of run
+E.
 
 Not run
 -------
 
-The check was not run in a build folder made by ``make signoff``, and the layouts predate
-the bank's enable masking of ``af7813b``. The solver takes each partition at the top as
-one node joined to the middle of each of its pins, so the top's figure is the drop there,
-not at the worst via. Current density is not judged.
+The check on run G7 was run in the step-by-step build folder, not in one made by a clean
+``make signoff``. The split of a copy's power over its vias takes each cell to its nearest
+via, which is a model: the partition's own solve feeds it from every via at one voltage,
+and the currents it draws through each via were not read back. The V6 cut between the
+top's strap and the partition's pin counts at neither level. Current density is not judged.

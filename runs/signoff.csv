@@ -39,11 +39,11 @@ spmv_top,core_area_um2,119219
 spmv_top,die_area_um2,121000
 spmv_top,excepted_endpoints,780
 spmv_top,exceptions,16
-spmv_top,hold_slack_ns,0.00433
+spmv_top,hold_slack_ns,0.004325
 spmv_top,max_delays_ns,1.111
 spmv_top,period_ns,1.111
-spmv_top,power_mw,191.842
-spmv_top,setup_slack_ns,0.000622
+spmv_top,power_mw,191.843
+spmv_top,setup_slack_ns,0.000962
 spmv_top,synth_cells,21733
 spmv_top,timed_endpoints,43768
 spmv_top,wire_length_um,717589

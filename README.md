@@ -9,33 +9,30 @@ the SS corner with the team's own Yosys and OpenROAD scripts, driven by make.
 
 ![spmv_top, routed](doc/pictures/spmv_top_final.png)
 
-The routed top of run G6 (run G's route through the ECO stages, `make top-final` with the
-scripts of commit `355a34d`, 550 x 220 um die): eight partitions (light blue) with the north row mirrored,
+The routed top of run G7 (run G's route through the ECO stages, `make top-final` with the
+scripts of commit `e38f859`, 550 x 220 um die): eight partitions (light blue) with the north row mirrored,
 the vector unit (orange) at the spine's centre, and the register file and TAP at the west
 end. The signed-off partition of `4b81460` is drawn in
 `doc/pictures/spmv_partition_final.png` (`make pictures`): the four SRAMs (black) on the
 south edge, the banks (blue) against their pin edges, the multipliers (orange) and the
 column stage (green) under the stream ports on the north edge.
 
-**Status: sign-off passes at both levels, and one target of the specification is
-missed, so the block is not fully closed.** The top of run G6 (`make top-final` with the
-scripts of `355a34d`, recorded) ended `SIGNOFF PASS spmv_top: 29 passed`, and the
-partition built by the scripts of `4b81460` ended `SIGNOFF PASS spmv_partition: 29
-passed` under `signoff run --release`. Flat timing across both levels passes every mode
-and corner, and every project check passes except the static drop at 1.25 times full
-load, which is 3.26% on VDD and 3.76% on VSS against 3%. That miss is listed in
-`signoff/pending` with the survivors of the mutant draw. The figures come from the
-layouts as they were built step by step: no single `make signoff` from a clean checkout
-has yet rebuilt both levels. Release 1.0 (tag `v1.0`, commit `9cf8b2a`) is built from run G6 and the
-partition of `4b81460`: `signoff run --release` passed at both levels, and its record is
-`runs/release.rst`. The miss above goes with it.
+**Status: signed off at both levels on the layouts of run G7 (top, scripts of `e38f859`)
+and of `4b81460` (partition).** The top ended `SIGNOFF PASS spmv_top: 29 passed`
+(recorded), and the partition `SIGNOFF PASS spmv_partition: 29 passed` under `signoff run
+--release`. Flat timing across both levels passes every mode and corner, and every project
+check passes, the static drop at 1.25 times full load included (VDD 1.71%, VSS 2.21%
+against 3%). `signoff/pending` holds only the survivors of the mutant draw, with their
+three attempts. The figures come from the layouts as they were built step by step: no
+single `make signoff` from a clean checkout has yet rebuilt both levels, and the top's
+build takes longer than a working session. @@RELEASE@@
 
 ## Targets and results
 
 Each figure names the run and the commit whose scripts built the layout it was measured
-on. Runs E, G, G2, G4, G5 and G6 are the top's closure runs (`runs/top-closure.rst`); run E
-is an earlier full sign-off, on the partition of `7015570`, and runs G4 to G6 take run
-G's route through the ECO stages of `890949b`, `765d99b` and `355a34d`. The partition of `4b81460` is the rebuild after the
+on. Runs E, G, G2 and G4 to G7 are the top's closure runs (`runs/top-closure.rst`); run E
+is an earlier full sign-off, on the partition of `7015570`, and runs G4 to G7 take run
+G's route through the ECO stages of `890949b`, `765d99b`, `355a34d` and `e38f859`. The partition of `4b81460` is the rebuild after the
 bank's reset fix with the frozen outline (`runs/bank-reset.rst`), signed off with
 `signoff run signoff/spmv_partition.toml -j 4 --record`.
 
@@ -45,25 +42,25 @@ bank's reset fix with the frozen outline (`runs/bank-reset.rst`), signed off wit
 | core clock, partition, setup at SS | 1.111 ns, 5% OCV, 33 ps uncertainty | +14.7 ps, all modes | sign-off, partition of `4b81460` | met |
 | hold, partition, every corner | no violation, 8 ps uncertainty | +16.8 ps | sign-off, partition of `4b81460` | met |
 | partition die area | at most 10,870 um2 | 10,868.6 um2 (127.386 x 85.32 um) | sign-off, partition of `4b81460` | met (10,892 um2 on `556a5d9`, before the outline was frozen) |
-| core clock, top, setup | as the partition | +0.62 ps (every mode) | sign-off, run G6, `355a34d` | met |
-| hold, top | no violation | +4.33 ps (worst over SS, TT and FF, every mode) | sign-off, run G6, `355a34d` | met |
-| port registers, top | within 55.6 ps of the mean arrival | 55.16 ps at worst (run G2: 18 outside at SS, up to 88.2 ps) | sign-off's clocks, run G6 | met |
-| clock-pin slew at TT | at most 60 ps | passes | sign-off's clocks, run G6 | met |
-| slew and capacitance | Liberty's limits | clean at both levels (run G2: 1 pin at 326.6 ps against 320 ps at SS) | sign-off, `4b81460` and run G6 | met |
-| top die area | at most 121,000 um2 | 121,000 um2 (550 x 220 um) | sign-off's goals, run G6 | met |
+| core clock, top, setup | as the partition | +0.96 ps (every mode) | sign-off, run G7, `e38f859` | met |
+| hold, top | no violation | +4.33 ps (worst over SS, TT and FF, every mode) | sign-off, run G7, `e38f859` | met |
+| port registers, top | within 55.6 ps of the mean arrival | 55.15 ps at worst (run G2: 18 outside at SS, up to 88.2 ps) | sign-off's clocks, run G7 | met |
+| clock-pin slew at TT | at most 60 ps | passes | sign-off's clocks, run G7 | met |
+| slew and capacitance | Liberty's limits | clean at both levels (run G2: 1 pin at 326.6 ps against 320 ps at SS) | sign-off, `4b81460` and run G7 | met |
+| top die area | at most 121,000 um2 | 121,000 um2 (550 x 220 um) | sign-off's goals, run G7 | met |
 | partition utilization | 56%, within 3 points | 55.4% | sign-off's cell and core areas, `4b81460` | met |
-| SLVT share | at most 32% per level | partition 2.9%, top 0.6% | `make vt-mix`, partition of `4b81460`, run G6 | met |
-| static IR drop at the workload's power | 0.6% partition, 1.8% top | partition 0.49%; top VDD 1.37%, VSS 1.44% fed at its bumps (run G2: VSS 2.14%) | sign-off, `4b81460` and run G6 | met |
-| static IR drop at 1.25 times full load | 3% per rail, both levels added | VDD 3.26%, VSS 3.76% at 369.8 mW (estimate) | `make ir-full-load`, run G6 (the mesh of run G4) and the partition of `4b81460` | missed |
-| DRC and LVS | clean | clean at both levels (the top's deck ran on 242 of its 1,210 windows); run G5 had 10 corner-spacing markers in the routing check and 9 in DRC, beside the net ECO's wires | sign-off, `4b81460` and run G6 | met |
-| scan shift | every chain shifts | partition 8 chains, top 72 chains | `make scan-shift-partition` on `4b81460`, `make scan-shift-top` on run G6 | met |
-| four-state reset | no unknown control output | 0 unknown samples | `make xcheck-partition` on `4b81460`, `make xcheck-top` on run G6 | met |
-| memory BIST | passes, fails on an injected fault | passes on the final netlists, a stuck bit in every partition flagged | sign-off's gatesim, `4b81460` and run G6 | met |
-| idle standard-cell power | at most 15% of full load | 3.9% | `make power-ratio`, run G6 and the partition of `4b81460` | met |
-| partial-load power, two partitions | at most 40% of full load | 26.3% | `make power-ratio`, run G6 and the partition of `4b81460` | met |
-| SRAM enables only on accessing cycles | by rule | no enable without an access, and no access without an enable, in the workload, idle and partial runs (idle: 10,120 read and 14,232 write enables) | `make sram-enables` on the final netlists of run G6 and the partition of `4b81460` | met |
-| channels between partitions | at most 10 um | 9.99 um | `make channels`, run G6 | met |
-| flat timing | no violation across the levels | every mode and corner passes: setup +0.6 ps at SS, hold +4.3 ps at FF, +5.6 ps on paths out of the partitions (run G4: -1.0 ps there) | `make flat-timing`, run G6 and the partition of `4b81460` | met |
+| SLVT share | at most 32% per level | partition 2.9%, top 0.6% | `make vt-mix`, partition of `4b81460`, run G7 | met |
+| static IR drop at the workload's power | 0.6% partition, 1.8% top | partition 0.49%; top VDD 1.25%, VSS 1.22% fed at its bumps (run G6: 1.37% and 1.44%) | sign-off, `4b81460` and run G7 | met |
+| static IR drop at 1.25 times full load | 3% per rail, both levels added | VDD 1.71%, VSS 2.21% at 369.8 mW (estimate); run G6 3.26% and 3.76% with each copy as one load, 2.27% and 3.00% with the load at its vias | `make ir-full-load`, run G7 and the partition of `4b81460` | met |
+| DRC and LVS | clean | clean at both levels (the top's deck ran on 242 of its 1,210 windows); run G5 had 10 corner-spacing markers in the routing check and 9 in DRC, beside the net ECO's wires | sign-off, `4b81460` and run G7 | met |
+| scan shift | every chain shifts | partition 8 chains, top 72 chains | `make scan-shift-partition` on `4b81460`, `make scan-shift-top` on run G7 | met |
+| four-state reset | no unknown control output | 0 unknown samples | `make xcheck-partition` on `4b81460`, `make xcheck-top` on run G7 | met |
+| memory BIST | passes, fails on an injected fault | passes on the final netlists, a stuck bit in every partition flagged | sign-off's gatesim, `4b81460` and run G7 | met |
+| idle standard-cell power | at most 15% of full load | 3.9% | `make power-ratio`, run G7 and the partition of `4b81460` | met |
+| partial-load power, two partitions | at most 40% of full load | 26.3% | `make power-ratio`, run G7 and the partition of `4b81460` | met |
+| SRAM enables only on accessing cycles | by rule | no enable without an access, and no access without an enable, in the workload, idle and partial runs (idle: 10,120 read and 14,232 write enables) | `make sram-enables` on the final netlists of run G7 and the partition of `4b81460` | met |
+| channels between partitions | at most 10 um | 9.99 um | `make channels`, run G7 | met |
+| flat timing | no violation across the levels | every mode and corner passes: setup +1.0 ps at SS, hold +4.3 ps at FF, +5.7 ps on paths out of the partitions (run G4: -1.0 ps there) | `make flat-timing`, run G7 and the partition of `4b81460` | met |
 | size | 32,300 cells per partition, 17,200 of the top's own | 32,371 and 21,733 after synthesis | sign-off's size check (1.5 times, without buffers), `4b81460` and run E | within sign-off's bar; the top is over its planned size |
 
 ## What is closed and what is open
