@@ -25,7 +25,10 @@ check passes, the static drop at 1.25 times full load included (VDD 1.71%, VSS 2
 against 3%). `signoff/pending` holds only the survivors of the mutant draw, with their
 three attempts. The figures come from the layouts as they were built step by step: no
 single `make signoff` from a clean checkout has yet rebuilt both levels, and the top's
-build takes longer than a working session. @@RELEASE@@
+build takes longer than a working session.
+Release 1.0 (tag `v1.0`, commit `9cf8b2a`) was built from run G6 and the partition of
+`4b81460`, before the drop at 1.25 times full load was met, and its record is
+`runs/release.rst`.
 
 ## Targets and results
 
