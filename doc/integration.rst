@@ -8,23 +8,23 @@ hardened partition ``spmv_partition`` in two rows about an east-west spine,
 which carries the top's own logic. It is instantiated with no parameters. Its
 ports, formats and registers are given in the Essequibo-SPMV interface.
 
-Unless stated otherwise, the figures below come from run G6, the top's layout
-built by ``make top-final`` with the scripts of commit ``355a34d`` on the partition of commit
-``4b81460`` (run record Top on the passing partition, section Run G6). They are
-read from the top's sign-off of run G6, the partition's sign-off of
-``4b81460``, the project's own checks on the final netlists of both, and the
-views that ``make views`` wrote from those layouts. A figure that was not
-measured again names its run. Run E is the top's earlier layout of commit
-``13f5588``.
+Unless stated otherwise, the figures below come from run G7, the top's layout
+built by ``make top-final`` with the scripts of commit ``e38f859`` on the
+partition of commit ``4b81460`` (run record Top on the passing partition,
+section Run G7). They are read from the top's sign-off of run G7, the
+partition's sign-off of ``4b81460``, the project's own checks on the final
+netlists of both, and the views that ``make views`` wrote from those layouts. A
+figure that was not measured again names its run. Run E is the top's earlier
+layout of commit ``13f5588``.
 
-Sign-off passes at both levels: ``SIGNOFF PASS spmv_top: 29 passed`` on run G6
+Sign-off passes at both levels: ``SIGNOFF PASS spmv_top: 29 passed`` on run G7
 and ``SIGNOFF PASS spmv_partition: 29 passed`` on the partition of ``4b81460``, among
 them setup and hold in every mode at SS, TT and FF, the port registers, slew,
 routing, DRC, LVS and the static drop at the workload's power. DRC ran on 242 of
 the die's 1,210 windows, which sign-off draws, so the rest of the die has not
-been checked by it. One target of the specification is missed: the static drop
-at 1.25 times full load is 3.26% on VDD and 3.76% on VSS against 3% (section IR
-drop).
+been checked by it. The static drop at 1.25 times full load, the one target
+missed on run G6, is met on run G7 at 1.71% on VDD and 2.21% on VSS against 3%
+(section IR drop).
 
 
 Outline and pins
@@ -47,8 +47,8 @@ Outline and pins
    * - spine
      - y = 90 to 130 um, the only rows of standard cells
 
-The die is the ``SIZE`` of run G6's abstract, the core that of its sign-off,
-and the columns and channels those of ``make channels`` on run G6.
+The die is the ``SIZE`` of run G7's abstract, the core that of its sign-off,
+and the columns and channels those of ``make channels`` on run G7.
 
 Every signal pin sits on the south or the west edge. South pins are on M7
 (0.032 x 0.4 um) and west pins on M4 (0.4 x 0.024 um). The north and east
@@ -96,7 +96,7 @@ its span, and south pins keep off the M7 supply straps.
      - 72
      - ``scan_out[71:0]``
 
-The spans and positions are those of run G6's abstract, which holds 1,868
+The spans and positions are those of run G7's abstract, which holds 1,868
 signal pins, 1,609 on the south edge and 259 on the west edge. The exact order
 of every pin is the pin-order file listed under Views. The
 matrix streams of ``u_part{l}`` and ``u_part{l+4}`` enter under column ``l``.
@@ -109,12 +109,12 @@ Layers
 ------
 
 The block uses every routing layer of the kit, so the chip routes nothing over
-it. Run G6's abstract blocks every metal layer from M1 to M9, and the
+it. Run G7's abstract blocks every metal layer from M1 to M9, and the
 threshold-voltage implant layers, with one rectangle from (0, 0) to
 (548.91, 218.7) um, the die's origin to the upper-right corner of its core. It
 lists no cut layer, because every metal layer is blocked. A strip 1.09 um wide
 along the east edge and 1.3 um wide along the north edge lies outside the
-blockage. Run G6's GDS holds no shape in either strip but the cell boundary, so
+blockage. Run G7's GDS holds no shape in either strip but the cell boundary, so
 the chip may route there.
 
 .. list-table::
@@ -201,7 +201,7 @@ Clocks
 
 ``clk`` enters at the centre of the south edge and drives the block's own
 balanced tree to the partitions and the spine's registers. Its pin presents
-12.4 fF at SS, 12.6 fF at TT and 12.8 fF at FF in run G6's Liberty views. The
+12.7 fF at SS, 12.9 fF at TT and 13.1 fF at FF in run G7's Liberty views. The
 port budgets below count from the mean arrival of ``clk`` at the port
 registers. A chip register on a stream path must be clocked at that arrival, or
 the difference comes out of the budget. The sign-off timing and the hand-off
@@ -217,32 +217,32 @@ clock, with 5% OCV on cells and nets (derates of 1.05 late and 0.95 early).
      - TT
      - FF
    * - ``clk``, mean at the port registers
-     - 749.5
-     - 527.7
-     - 402.1
+     - 750.6
+     - 528.4
+     - 402.6
    * - ``clk``, farthest port register from the mean
      - 55.2
      - 36.8
      - 30.6
    * - ``aclk``, mean at the AXI4-Lite registers
-     - 802.5
-     - 566.3
-     - 432.9
+     - 803.5
+     - 566.9
+     - 433.4
    * - ``tck``, mean at the TAP's port registers
      - 190.5
-     - 141.4
+     - 141.3
      - 113.7
    * - ``clk``, insertion delay in the Liberty view, rise, minimum to maximum
-     - 299.0 to 778.3
-     - 221.1 to 549.9
-     - 176.3 to 422.9
+     - 299.3 to 778.5
+     - 221.4 to 550.1
+     - 176.6 to 423.2
 
-The first four rows are sign-off's clocks figures for run G6, over 3,453 port
+The first four rows are sign-off's clocks figures for run G7, over 3,453 port
 registers of ``clk``, 169 of ``aclk`` and 21 of ``tck``. The last row is the
-clock-tree arcs of the ``clk`` pin in run G6's Liberty views. The port
+clock-tree arcs of the ``clk`` pin in run G7's Liberty views. The port
 registers of ``clk`` must lie within 55.55 ps (5% of the period) of their
-mean. On run G6 none lies outside at any corner, and the farthest, at SS, is
-0.39 ps inside the limit.
+mean. On run G7 none lies outside at any corner, and the farthest, at SS, is
+0.40 ps inside the limit.
 
 ``s_axil_aclk`` is ``clk`` divided by two inside the block, through a second
 clock gate on the same enable as the register file's ``aclk`` and beside it,
@@ -251,8 +251,8 @@ slice in front of the block, must be clocked from this pin. Its budgets of
 1.1 ns count from ``s_axil_aclk`` at the pin, and a master that divides
 ``clk`` itself may run in the opposite phase. No clock-domain crossing is
 needed on the master's side. The pin's arrival after ``clk`` at its own pin is
-given below, from run G6's sign-off timing, which reads the same in ``func``
-and ``bist``.
+given below, from run G7's sign-off timing, which reads the same in every
+mode.
 
 .. list-table::
    :header-rows: 1
@@ -263,13 +263,13 @@ and ``bist``.
      - TT
      - FF
    * - late
-     - 857.2
-     - 600.8
-     - 454.8
+     - 858.4
+     - 601.5
+     - 455.3
    * - early
-     - 748.4
-     - 525.9
-     - 398.9
+     - 749.5
+     - 526.6
+     - 399.4
 
 ``s_axil_aclk`` keeps running at 450 MHz through ``rst_n``. At the release one
 of its periods may be one ``clk`` cycle longer, and none is ever shorter. The
@@ -336,12 +336,11 @@ The stream and AXI4-Lite budgets hold in all three modes. ``scan_en`` and
 analysis, so their budgets are not timed. ``tdo`` changes on the falling edge
 of ``tck``.
 
-Run G6's sign-off meets every budget in every mode at SS, TT and FF. The table
+Run G7's sign-off meets every budget in every mode at SS, TT and FF. The table
 gives the worst slack that its timing reports show on a path from or to each
-group, over all modes and corners. The stream
-inputs leave 3.7 ps of setup at SS, so their 440 ps cannot be relaxed. The
-stream and AXI4-Lite inputs both leave 7.2 ps of hold at FF against the
-minimum input delay of 0.
+group, over all modes and corners. The stream inputs leave 6.1 ps of setup at
+SS, so their 440 ps cannot be relaxed. At FF the stream inputs leave 7.6 ps
+and the AXI4-Lite inputs 7.2 ps of hold against the minimum input delay of 0.
 
 .. list-table::
    :header-rows: 1
@@ -351,29 +350,29 @@ minimum input delay of 0.
      - setup (ps)
      - hold (ps)
    * - stream inputs
-     - +3.7 at SS (``mat_data[438]``)
-     - +7.2 at FF (``vec_data[65]``)
+     - +6.1 at SS (``mat_data[438]``)
+     - +7.6 at FF (``vec_data[65]``)
    * - stream outputs
-     - +56.0 at SS (``res_valid[3]``)
-     - +71.1 at FF (``res_data[78]``)
+     - +53.5 at SS (``res_valid[3]``)
+     - +71.2 at FF (``res_data[78]``)
    * - AXI4-Lite inputs
-     - +393.9 at SS (``s_axil_awaddr[7]``)
+     - +393.8 at SS (``s_axil_awaddr[7]``)
      - +7.2 at FF (``s_axil_wdata[19]``)
    * - AXI4-Lite outputs, ``sts_irq``
      - +758.2 at SS (``s_axil_wready``)
      - +48.0 at FF (``s_axil_rdata[5]``)
    * - ``scan_in``
-     - +6,226.4 at SS in ``shift`` (``scan_in[30]``)
+     - +6,228.9 at SS in ``shift`` (``scan_in[30]``)
      - +9.7 at FF (``scan_in[65]``)
    * - ``scan_out``
-     - +45.3 at SS in ``func`` and ``bist`` (``scan_out[60]``)
+     - +42.8 at SS in ``func`` and ``bist`` (``scan_out[60]``)
      - +96.1 at FF (``scan_out[33]``)
    * - ``tms``, ``tdi``, ``tdo``
      - +1,599.9 at SS (``tdo``)
      - +45.9 at FF (``tms``)
 
 Flat timing across both levels, on the same netlists and parasitics, also
-passes every mode and corner on run G6 (setup +0.6 ps at SS, hold +4.3 ps at
+passes every mode and corner on run G7 (setup +1.0 ps at SS, hold +4.3 ps at
 FF).
 
 
@@ -409,7 +408,7 @@ The chip brings the block up as follows:
 reset does to the other domain is listed in the Essequibo-SPMV interface,
 section Resets.
 
-The four-state reset simulation of run G6's final netlists (``make
+The four-state reset simulation of run G7's final netlists (``make
 xcheck-top``) holds ``rst_n`` low for 16 cycles and ``trst_n`` for 20 ns. It
 saw no unknown control output from the 17th to the 240th ``clk`` edge after
 the release. Every partition's ``sts_ready`` (STATUS.READY) and the block's
@@ -457,12 +456,12 @@ chains. Chain ``8p + c`` is chain ``c`` of partition ``p``, and chains 64 to
      - 3
 
 The chains hold 45,035 flip-flops, and one load takes 777 cycles, 7.77 us at
-100 MHz. The scan shift simulation of run G6's final netlists (``make
+100 MHz. The scan shift simulation of run G7's final netlists (``make
 scan-shift-top``) traced 72 chains of 606 to 777 flip-flops, 45,035 in all,
 and every chain shifted exactly its traced length. The split by chain and the
 output polarity in the table are those of run E's simulation, and they agree
-with run G6's counts. The TAP's 97 registers (81 set/reset flip-flops and 16
-others in run G6's netlist), its ``bist_start`` outputs and ``tdo`` included,
+with run G7's counts. The TAP's 97 registers (81 set/reset flip-flops and 16
+others in run G7's netlist), its ``bist_start`` outputs and ``tdo`` included,
 stay off the chains. Only shift is a sign-off mode, and capture with
 ``test_mode = 1`` and ``scan_en = 0`` has not been timed.
 
@@ -471,7 +470,7 @@ Power
 -----
 
 Power was computed at TT with the gate-level activity of the bench's runs on
-run G6's final netlists and extracted parasitics (``make power-ratio``). Full
+run G7's final netlists and extracted parasitics (``make power-ratio``). Full
 load is the sustained workload, idle is the block with its clocks running and
 no work, and partial load has ``u_part0`` and ``u_part1`` busy.
 
@@ -506,10 +505,10 @@ no work, and partial load has ``u_part0`` and ``u_part1`` busy.
 
 The standard cells split as 12.6 mW in the spine and 115.9 mW in the
 partitions at full load. Counted at 2.5 mW each, the 32 SRAMs add 80 mW, and
-full load is 208.5 mW, about 298 mA from VDD at 0.7 V or 13.5 mA a VDD bump
-(estimate). The SRAM column rests on the kit's typical-only SRAM view, which
-gives nearly twice the 2.5 mW at full load. It was read on run E and has not
-been read again. Power at SS and FF has not been computed.
+full load is 208.5 mW, about 298 mA from VDD at 0.7 V or 10.6 mA for each of
+the 28 VDD bumps (estimate). The SRAM column rests on the kit's typical-only
+SRAM view, which gives nearly twice the 2.5 mW at full load. It was read on run
+E and has not been read again. Power at SS and FF has not been computed.
 
 
 IR drop
@@ -569,12 +568,14 @@ Views
 ``make views`` writes the hand-off views of both levels into ``build/views/LEVEL/``
 from the final databases, where ``LEVEL`` is ``spmv_top`` or ``spmv_partition``. The
 partition's views are needed only to time or verify the top again, and the top is built
-and signed off against them. The views handed off are those of run G6, written from the
-top's layout built with the scripts of commit ``355a34d`` and the partition's layout of commit ``4b81460``. The
-files carry no commit of their own, so the two commits must be kept with them. On run G6
-``make views`` wrote every file below, and the pin-order check passed for both abstracts
-(1,868 top pins, 1,609 on the south edge on M7 and 259 on the west edge on M4, and 332
-partition pins on the north edge on M5).
+and signed off against them. The views handed off are those of run G7. ``make views``
+wrote the top's views in a checkout of commit ``846d3cc``, whose flow scripts are those
+of ``e38f859``, from the top's layout built with the scripts of ``e38f859``. The
+partition's views, written from its layout of commit ``4b81460``, were up to date and
+were kept. The files carry no commit of their own, so these commits must be kept with
+them. On run G7 every file below is present, and the pin-order check passed for both
+abstracts (1,868 top pins, 1,609 on the south edge on M7 and 259 on the west edge on M4,
+and 332 partition pins on the north edge on M5).
 
 .. list-table::
    :header-rows: 1
@@ -605,7 +606,7 @@ partition pins on the north edge on M5).
      - ``flow/spmv_top.pins``, ``flow/spmv_partition.pins``
      - committed, and ``make views`` fails when a LEF's pins differ
 
-The kit ships no layout for ``fakeregfile_128x64``. Both GDS files of run G6 hold an
+The kit ships no layout for ``fakeregfile_128x64``. Both GDS files of run G7 hold an
 empty structure of that name at every SRAM position, 4 in the partition and 32 in the
 top, and the chip's stream-out must replace it with the memory's layout.
 
@@ -613,7 +614,7 @@ The top's Liberty has no arcs for the AXI4-Lite ports and ``sts_irq``, because t
 clocks, ``aclk`` and the forwarded ``s_axil_aclk``, are not defined on input ports. The
 chip times that interface from the budgets above, counted from ``s_axil_aclk`` at its
 pin. The hand-off SDC picks one reference register per clock for all three corners,
-where sign-off picks one per corner. In run G6's SDCs it is ``drain_data[436]`` for
+where sign-off picks one per corner. In run G7's SDCs it is ``drain_data[436]`` for
 ``clk`` in ``func`` and ``bist``, ``column0_start`` in ``shift``, and
 ``u_tap.dr_shift[3]`` for ``tck``.
 

@@ -808,11 +808,11 @@ its worst via, which is added to the copy's worst drop inside wherever the two
 lie. M8 and M9 take 0.4 ohm a square, since the platform gives them no
 resistance.
 
-On runs top-closure-G5 and top-closure-G6 with the partition of run partition-reset-2, at 369.8 mW
-(estimate), the drop is 3.26% on VDD and 3.76% on VSS, over the limit. The top
-alone drops 2.55% and 2.67% and a partition 0.71% and 1.10% inside, so both
-levels exceed their shares on VSS (run record Static drop at 1.25 times full
-load, section Run G4, whose mesh runs G5 and G6 keep). This target is not met.
+On run top-closure-G7 with the partition of run partition-reset-2, at 369.8 mW
+(estimate), the drop is 1.71% on VDD, at one of the spine's cells, and 2.21% on
+VSS, within the limit. The top drops at most 0.91% and 1.08% at a copy's vias,
+within its share, and a copy 0.79% and 1.13% inside, over its share on VSS (run
+record Static drop at 1.25 times full load, section Run G7).
 
 Idle and partial load
 ~~~~~~~~~~~~~~~~~~~~~

@@ -73,42 +73,46 @@ the record check included, under `signoff run --release`) on the layout of `4b81
 with the bank's pipeline enables masked by the reset, 20 ps of hold margin and the frozen
 outline. Its scan shift (8 chains) and four-state reset pass on that final netlist.
 
-Closed for the top (run G6, layout built with the scripts of `355a34d`, unless named):
-sign-off, `SIGNOFF PASS spmv_top: 29 passed`, recorded in `runs/signoff.csv`, and the
-release bars (`SIGNOFF PASS spmv_top: 30 passed` under `signoff run --release`); flat timing
+Closed for the top (run G7, layout built with the scripts of `e38f859`, unless named):
+sign-off, `SIGNOFF PASS spmv_top: 29 passed`, recorded in `runs/signoff.csv`; flat timing
 across both levels in every mode and corner; the project's scan shift (72 chains),
 four-state reset, Vt mix, utilization, channels, power ratios (idle 3.9%, partial 26.3%),
-SRAM enable counts and idle check on run G6's final netlists; `make views` on run G6, with
-the pin order of both abstracts checked. Run G4 closed three misses of run G2 with stages
-on the routed database (`runs/top-closure.rst`): threshold swaps of the clock cells above
-the late port registers, judged at SS alone; the M8 and M9 mesh drawn again with three
-straps of each rail under every bump (VSS drop 1.44%, against 2.14%); and the three
-stream inputs that detoured round a partition routed again on M7. Run G5 closed flat
-timing by keeping 14 ps of hold on paths out of the partitions. Run G6 closed routing and
-DRC, the third attempt at the corner-spacing markers beside the net ECO's wires: the
-router of the net ECO's held copy sees no corner conflict with a held net's special
-wires, so a new stage routes the rerouted net of each marker again with the held nets
-beside it kept as regular nets on their own wires, which took the ten markers of run G5
-to none in six rounds, with no clock wire moved.
+SRAM enable counts, idle check and the drop at 1.25 times full load (VDD 1.71%, VSS 2.21%)
+on run G7's final layout; `make views` on run G7, with the pin order of both abstracts
+checked. Run G4 closed three misses of run G2 with stages on the routed database
+(`runs/top-closure.rst`): threshold swaps of the clock cells above the late port
+registers, judged at SS alone; the M8 and M9 mesh drawn again with three straps of each
+rail under every bump; and the three stream inputs that detoured round a partition
+routed again on M7. Run G5 closed flat timing by keeping 14 ps of hold on paths out of
+the partitions. Run G6 closed routing and DRC beside the net ECO's wires with a stage that
+routes the rerouted net of each rule-check marker again with its held neighbours kept as
+regular nets. Run G7 closed the drop at 1.25 times full load, the third attempt after the
+mesh study and run G4's mesh ECO (`runs/ir-full-load.rst`): the check now draws each
+partition copy's power through its own vias at the top, where the solver had crowded it
+at the middle of each pin (run G6 then read 2.27% and 3.00%), and a stage after the marker
+repair draws the mesh again with 1.76 um straps for five bump rows from 10 um, which
+moves no signal wire.
 
-Open, each with its figure in `signoff/pending`:
-- Static drop at 1.25 times full load: 3.26% and 3.76% against 3% on runs G4 to G6 (one
-  mesh; 3.96% and 5.09% on run G2). The top's share is 2.55% and 2.67%, and a partition
-  drops 1.10% on VSS inside, over its 0.6% share, so the target needs a denser
-  partition grid, a lower full-load power or both. Two attempts are recorded (the grid
-  study and run G4's mesh ECO).
+Open, with its figure in `signoff/pending`:
 - Five mutants survive sign-off's draw: three that show only in power, which `make
-  idle-check` catches on the RTL, and two that no legal input shows.
+  idle-check` catches on the RTL, and two that no legal input shows. Three attempts at
+  them are recorded in `runs/function.rst`.
 
 Also open, outside `signoff/pending`:
-- The port registers pass by 0.39 ps at SS. The four earliest hang on an RVT leaf, which
+- The port registers pass by 0.40 ps at SS. The four earliest hang on an RVT leaf, which
   no threshold swap can slow.
-- `make signoff` from a clean checkout would rebuild both levels, the net ECO's eight
-  rounds (about 25 minutes each) and the marker repair's six (about 12.5 minutes each). It
-  has not been run, and its wall time is unknown. Rounds 6 to 8 of run G5's net ECO were
-  run by hand with the stage's passes, so a clean build may not reproduce run G6 exactly.
-  The partition alone was rebuilt from a clean clone with `make part-final` in 84 minutes,
-  and its netlists and DEF equal the signed-off ones (`runs/release.rst`).
+- Each partition copy drops 1.10 to 1.13% on VSS inside at 1.25 times full load, above
+  its 0.75% share, at its north rows beyond the last M6 pair. The block meets its 3%
+  because the top uses less than its share.
+- No single `make signoff` from a clean checkout has rebuilt both levels to sign-off. One
+  was started on a clean clone of `3efa0b4` (the flow before the new mesh stage) with an
+  empty `build/`. By the time of this record it had rebuilt the partition, with netlists,
+  DEF, abstract and Liberty views equal byte for byte to the signed-off ones and `SIGNOFF
+  PASS spmv_partition: 28 passed` (the lock check does not apply outside the project's
+  folder), and the top through global routing, equal byte for byte to run G6's databases.
+  The top's detailed routing (about two hours), net ECO (up to eight rounds of about 25
+  minutes), marker repair and sign-off take longer than was left (`runs/release.rst`,
+  section Clean rebuild).
 
 RTL freeze was declared at commit `0e3826d`. Since then one RTL change was made, in the
 bank, for the failing SRAM enable check (`runs/bank-reset.rst`).
