@@ -136,6 +136,7 @@ NumPy, and the ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 | `make part-final part-views` | the partition to GDS, netlist, SPEF, abstract and timing views |
 | `make top-final` | the top to GDS on the partition's views |
 | `make top-net-eco top-net-fix` | the top's net ECO on the routed database and the repair of its last rule-check markers |
+| `make top-bump-eco` | the supply mesh drawn again on the repaired top for the five-row bump map |
 | `make congestion-picture` | the top's track-use map from its global route |
 | `make signoff` | both levels to GDS, the partition's sign-off beside the top's layout, the top's sign-off beside the layout checks, then flat timing; verdicts and wall time in `build/signoff_run` |
 | `make own-checks` | scan shift and four-state reset runs, flat timing, Vt mix, utilization, channels, power ratios, SRAM enables, the idle check, IR drop at 1.25 times full load |
