@@ -395,6 +395,16 @@ Runs
      - clean
      - die 121,000
      - top-closure, ir-full-load
+   * - release-1.1
+     - both
+     - run G7 and the partition of ``4b81460`` under ``signoff run --release`` (``SIGNOFF PASS`` at both levels), every project check, flat timing and views
+     - +0.96 (sign-off)
+     - 0
+     - +4.33 (sign-off, worst corner)
+     - 0
+     - clean
+     - die 121,000
+     - release
 
 Other records: ``partition-route`` (clock tree, routing and the partition's first full
 sign-off run), ``bank-count`` (cell counts and throughput at two and four banks) and

@@ -40,14 +40,14 @@ folder, and no clean ``make signoff`` rebuilt them.
      - every view written, pin order of both abstracts matches
    * - top sign-off, release bars
      - ``signoff run signoff/spmv_top.toml --release -j 8 --out build/signoff/spmv_top_release``
-     - @@TOPREL_MIN@@
-     - @@TOPREL@@
+     - 106
+     - ``SIGNOFF PASS spmv_top: 30 passed``
    * - partition sign-off, release bars
      - ``signoff run signoff/spmv_partition.toml --release -j 4 --out build/signoff/spmv_partition_release``, beside it
-     - @@PARTREL_MIN@@
-     - @@PARTREL@@
+     - 55
+     - ``SIGNOFF PASS spmv_partition: 29 passed``
 
-From the mesh stage to the top's release verdict the release took @@TOTAL@@ minutes. The
+From the mesh stage to the top's release verdict the release took 207 minutes. The
 project checks are those of release 1.0 with run G7's figures: scan shift 8 and 72
 chains, four-state reset, Vt mix (SLVT 0.6% of the top's cells), utilization (55.8%),
 channels (9.99 um), power ratios (idle 3.9%, partial load 26.3%), SRAM enables and the

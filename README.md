@@ -26,9 +26,11 @@ against 3%). `signoff/pending` holds only the survivors of the mutant draw, with
 three attempts. The figures come from the layouts as they were built step by step: no
 single `make signoff` from a clean checkout has yet rebuilt both levels, and the top's
 build takes longer than a working session.
-Release 1.0 (tag `v1.0`, commit `9cf8b2a`) was built from run G6 and the partition of
-`4b81460`, before the drop at 1.25 times full load was met, and its record is
-`runs/release.rst`.
+Release 1.1 (tag `v1.1`) is built from run G7 and the partition of
+`4b81460`: `signoff run --release` passed at both levels (`SIGNOFF PASS spmv_top: 30
+passed`, `SIGNOFF PASS spmv_partition: 29 passed`), and its record is `runs/release.rst`.
+Release 1.0 (tag `v1.0`, commit `9cf8b2a`) was built from run G6, before the drop at 1.25
+times full load was met.
 
 ## Targets and results
 
@@ -121,8 +123,8 @@ CI runs on every landing (`bash .ci/run`): sign-off's lock, design, bench, mutan
 coverage checks on the top, lock, design, bench and coverage on the partition, the unit
 benches and their bad input, the partition flow through placement with
 `scripts/check_floorplan.tcl`, and `signoff run --early` on both levels, the function
-checks beside the partition build. It passed in a clean clone of `04fd96b` with an empty HOME in 891 s (15 minutes, beside
-the top's release run). Later commits change only records and documents.
+checks beside the partition build. It passed in a clean clone of `02e8534` with an empty HOME in 1,465 s (24 minutes, beside
+both levels' release runs).
 
 ## Using it
 
