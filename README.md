@@ -26,7 +26,7 @@ against 3%). `signoff/pending` holds only the survivors of the mutant draw, with
 three attempts. The figures come from the layouts as they were built step by step: no
 single `make signoff` from a clean checkout has yet rebuilt both levels, and the top's
 build takes longer than a working session.
-Release 1.1 (tag `v1.1`) is built from run G7 and the partition of
+Release 1.1 (tag `v1.1`, commit `84dafae`) is built from run G7 and the partition of
 `4b81460`: `signoff run --release` passed at both levels (`SIGNOFF PASS spmv_top: 30
 passed`, `SIGNOFF PASS spmv_partition: 29 passed`), and its record is `runs/release.rst`.
 Release 1.0 (tag `v1.0`, commit `9cf8b2a`) was built from run G6, before the drop at 1.25
