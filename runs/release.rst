@@ -187,9 +187,16 @@ without the second mesh stage, and its stages up to the marker repair are those 
      - 12:07
      - synthesis netlist and the floorplan, grid, placement and clock-tree databases equal
    * - top, global route with its hold passes
-     - 13:21 (last pass still running)
-     - the first global route and the first hold pass equal
+     - 13:31
+     - every database of the stage equal
+   * - top, detailed routing (12 threads, 2 h 8 min)
+     - 15:45
+     - routed database equal
+   * - top, threshold swap and port register ECOs
+     - 15:50
+     - both databases equal
 
-The top's detailed routing, its ECO stages, the net ECO, the marker repair and the top's
-sign-off had not run when this record was written, so the rebuild is not complete and its
-wall time is not known.
+When this record was written the rebuild was in the top's hold ECO. The net ECO, the
+marker repair, the mesh stages and the top's sign-off had not run, so the rebuild is not
+complete and its wall time is not known. The stages measured here took 5 h 15 min from an
+empty folder to the port register ECO, at the lowest priority beside the release runs.
