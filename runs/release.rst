@@ -195,8 +195,12 @@ without the second mesh stage, and its stages up to the marker repair are those 
    * - top, threshold swap and port register ECOs
      - 15:50
      - both databases equal
+   * - top, hold ECO and the first mesh stage
+     - 15:58
+     - both databases and the hold ECO's net list equal
 
-When this record was written the rebuild was in the top's hold ECO. The net ECO, the
-marker repair, the mesh stages and the top's sign-off had not run, so the rebuild is not
-complete and its wall time is not known. The stages measured here took 5 h 15 min from an
-empty folder to the port register ECO, at the lowest priority beside the release runs.
+When this record was written the rebuild was in the first round of the net ECO. The net
+ECO, the marker repair, the second mesh stage and the top's sign-off had not run, so the
+rebuild is not complete and its wall time is not known. The stages measured here took
+5 h 23 min from an empty folder to the first mesh stage, at the lowest priority beside the
+release runs.
