@@ -112,9 +112,9 @@ Also open, outside `signoff/pending`:
   DEF, abstract and Liberty views equal byte for byte to the signed-off ones and `SIGNOFF
   PASS spmv_partition: 28 passed` (the lock check does not apply outside the project's
   folder), and the top through detailed routing and the hold ECO to the first mesh stage,
-  equal byte for byte to run G6's databases, in 5 h 23 min. The top's net ECO (up to
-  eight rounds of about 25 minutes), marker repair and sign-off were still to run
-  (`runs/release.rst`, section Clean rebuild).
+  equal byte for byte to run G6's databases, in 5 h 23 min. The net ECO's first three
+  rounds then repeated run G5's. The rest of the net ECO (up to eight rounds), the marker
+  repair and sign-off were still to run (`runs/release.rst`, section Clean rebuild).
 
 RTL freeze was declared at commit `0e3826d`. Since then one RTL change was made, in the
 bank, for the failing SRAM enable check (`runs/bank-reset.rst`).
