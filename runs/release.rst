@@ -204,7 +204,7 @@ without the second mesh stage, and its stages up to the marker repair are those 
      - router logs of the three rounds equal to run G5's but for run times, spliced database's report equal, and the same 32 rule-check markers after round 3
 
 When this record was written the rebuild was in the fourth round of the net ECO, whose
-rounds take 15 to 20 minutes here. The rest of the net ECO, the marker repair, the second
+rounds took 16 to 21 minutes here. The rest of the net ECO, the marker repair, the second
 mesh stage and the top's sign-off had not run, so the rebuild is not complete and its wall
 time is not known. Rounds 6 to 8 of run G5 were run by hand with the stage's passes, so
 the rebuild's last rounds may differ from run G5's. The stages measured here took
