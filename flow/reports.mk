@@ -121,3 +121,23 @@ report-cases: $(FLAT_INPUTS)
 	    $(OPENROAD) scripts/channels.tcl > $(REPORT_CASES)/channels.log
 	grep '^FAIL   channel' $(REPORT_CASES)/channels.txt
 	@echo "report-cases: every bad input failed its check"
+
+# hold lost from global to detailed route: every register data pin of the top in func,
+# timed on groute.odb with its global routes and on route.odb with its extraction,
+# at FF and SS, one corner a session
+.PHONY: hold-loss
+HOLD_LOSS = $(REPORTS)/hold_loss
+hold-loss: $(TOP_DIR)/groute.odb $(TOP_DIR)/route.odb $(TOP_DIR)/eco_route.spef
+	mkdir -p $(HOLD_LOSS)
+	status=0; pids=; for corner in FF SS; do \
+	    lib=$(TOP_PARTITION_LIB); if [ $$corner = FF ]; then lib=$(TOP_PARTITION_LIB_FAST); fi; \
+	    CORNER=$$corner CHECK_DB=$(TOP_DIR)/groute.odb PARTITION_LIB=$$lib OUT=$(HOLD_LOSS)/groute_$$corner.txt \
+	        openroad -threads 2 -exit -no_init -log $(HOLD_LOSS)/groute_$$corner.log scripts/hold_loss.tcl & pids="$$pids $$!"; \
+	    CORNER=$$corner CHECK_DB=$(TOP_DIR)/route.odb CHECK_SPEF=$(TOP_DIR)/eco_route.spef PARTITION_LIB=$$lib \
+	        OUT=$(HOLD_LOSS)/route_$$corner.txt \
+	        openroad -threads 2 -exit -no_init -log $(HOLD_LOSS)/route_$$corner.log scripts/hold_loss.tcl & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; test $$status -eq 0
+	for corner in FF SS; do \
+	    python3 scripts/hold_loss.py $(HOLD_LOSS)/groute_$$corner.txt $(HOLD_LOSS)/route_$$corner.txt $$corner || exit 1; \
+	done | tee $(HOLD_LOSS)/summary.txt
