@@ -405,6 +405,16 @@ Runs
      - clean
      - die 121,000
      - release
+   * - clean-rebuild
+     - both
+     - ``make signoff`` from an empty ``build/`` in a clean clone (``3efa0b4``, then ``19f485b``), layouts equal to run G7's and the partition of ``4b81460``; ``SIGNOFF PASS`` at both levels, every project check and flat timing
+     - +0.96 (sign-off)
+     - 0
+     - +4.33 (sign-off, worst corner)
+     - 0
+     - clean
+     - die 121,000
+     - release
 
 Other records: ``partition-route`` (clock tree, routing and the partition's first full
 sign-off run), ``bank-count`` (cell counts and throughput at two and four banks) and

@@ -166,47 +166,143 @@ differs only in the date line. The top was not rebuilt this way.
 Clean rebuild
 ~~~~~~~~~~~~~
 
-``make signoff`` was started at 10:35 on a clean clone of commit ``3efa0b4`` with an empty
-``build/``, at the lowest priority beside the runs above. That commit's flow is run G6's,
-without the second mesh stage, and its stages up to the marker repair are those of
-``e38f859``. Its results were compared with the step-by-step build folder by SHA-256.
+``make signoff`` rebuilt both levels from an empty ``build/`` in a clean clone, over two
+working sessions. It was started at 10:35 on a clone of commit ``3efa0b4`` (run G6's flow,
+without the second mesh stage), at the lowest priority beside the release runs above, and
+the end of that session stopped it in the fourth round of the net ECO. At 17:12 the clone
+was brought to commit ``19f485b``, whose flow is run G7's (``e38f859``, with only records
+and ``signoff/pending`` changed since), and ``make signoff`` was run again in the same build
+folder, at normal priority. It ended at 22:25 with ``make signoff: 313 min, make exit 0``
+and every verdict passing. Since every stage is redone when the content of its inputs changes, the second run kept
+the stages built before and started at the first mesh stage, whose settings had changed
+with the second mesh stage. Each result was compared by SHA-256 with the step-by-step build
+folder of run G7 and the partition of ``4b81460``.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - finished
+     - ran
      - against the step-by-step build
    * - partition, synthesis to views (``part-final``, ``part-views``)
-     - 11:51
+     - 10:35 to 11:51
      - synthesis and final netlists, final DEF, abstract and the three Liberty views equal; the GDS equal once the dates in its library and structure headers are cleared
    * - partition sign-off, beside the top's build
-     - 12:30
-     - ``SIGNOFF PASS spmv_partition: 28 passed``, the lock check not applicable in a folder outside the project's
+     - 11:51 to 12:30, and again 17:12 to 17:53
+     - ``SIGNOFF PASS spmv_partition: 28 passed`` both times
    * - top, synthesis to clock tree
-     - 12:07
+     - 11:51 to 12:07
      - synthesis netlist and the floorplan, grid, placement and clock-tree databases equal
    * - top, global route with its hold passes
-     - 13:31
+     - 12:08 to 13:31
      - every database of the stage equal
-   * - top, detailed routing (12 threads, 2 h 8 min)
-     - 15:45
+   * - top, detailed routing (12 threads)
+     - 13:37 to 15:45
      - routed database equal
    * - top, threshold swap and port register ECOs
-     - 15:50
+     - to 15:50
      - both databases equal
    * - top, hold ECO and the first mesh stage
-     - 15:58
+     - to 15:58
      - both databases and the hold ECO's net list equal
+   * - top, net ECO, rounds 1 to 3 (first session, stopped in round 4)
+     - 15:59 to 17:00
+     - router logs equal to run G5's but for run times; 32 rule-check markers after round 3, as in run G5
+   * - top, first mesh stage again (second session)
+     - 17:12 to 17:13
+     - database equal
+   * - top, net ECO, eight rounds from the start
+     - 17:13 to 19:39 (146 min)
+     - 10 markers left after round 8, as in run G5; database equal to run G5's, whose rounds 6 to 8 had been run by hand with the stage's passes
+   * - top, marker repair, six rounds
+     - 19:39 to 20:40 (61 min)
+     - 0 markers; database equal
+   * - top, second mesh stage, final stage and GDS
+     - 20:40 to 20:46
+     - mesh and final databases, final netlist and DEF equal; the GDS equal once its header dates are cleared
+   * - top sign-off, and the project's layout checks beside it
+     - 20:47 to 22:10 (83 min); layout checks 20:47 to 21:43
+     - ``SIGNOFF PASS spmv_top: 29 passed`` (setup +0.962 ps, hold +4.325 ps); every layout check passes, the drop at 1.25 times full load at 1.707% (VDD) and 2.206% (VSS) as on run G7
+   * - flat timing
+     - 22:10 to 22:26
+     - every mode and corner passes: setup +1.0 ps at SS, hold +4.3 ps at FF, +5.7 ps on paths out of the partitions
 
-   * - top, net ECO, rounds 1 to 3 of eight at most
-     - 16:53
-     - router logs of the three rounds equal to run G5's but for run times, spliced database's report equal, and the same 32 rule-check markers after round 3
+The second run's summary (``build/signoff_run/summary.txt``):
 
-When this record was written the rebuild was in the fourth round of the net ECO, whose
-rounds took 16 to 21 minutes here. The rest of the net ECO, the marker repair, the second
-mesh stage and the top's sign-off had not run, so the rebuild is not complete and its wall
-time is not known. Rounds 6 to 8 of run G5 were run by hand with the stage's passes, so
-the rebuild's last rounds may differ from run G5's. The stages measured here took
-5 h 23 min from an empty folder to the first mesh stage, at the lowest priority beside the
-release runs.
+.. code-block:: text
+
+   make signoff: 313 min, make exit 0
+   0 flat-timing
+   0 scan-shift-partition
+   0 scan-shift-top
+   0 xcheck-partition
+   0 xcheck-top
+   0 vt-mix
+   0 utilization
+   0 channels
+   0 power-ratio
+   0 sram-enables
+   0 idle-check
+   0 ir-full-load
+   0 SIGNOFF PASS spmv_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   0 SIGNOFF PASS spmv_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Outside the project's folder, sign-off finds no locked limits to compare, so the lock check
+did not apply in the clone (``N/A lock: there is no ../shared/lock``); otherwise both
+levels ran the checks of the recorded runs. The clone's ``signoff/`` folder is the same as
+the project's at ``19f485b``, and there ``signoff run signoff/LEVEL.toml --only lock``
+passed at both levels.
+
+Wall time. Summed over the stages on the critical path, a single uninterrupted ``make
+signoff`` on this flow would take 10 h 28 min: the partition (76 min at the lowest priority,
+about 55 at normal), the top's synthesis to clock tree (16), global route (83), detailed
+routing (128), the ECOs up to the first mesh stage (13), the net ECO (146), the marker
+repair (61), the final stage (6), the top's sign-off (83) and flat timing (16).
+That is more than a working session, so this rebuild does not meet the aim that ``make
+signoff`` finish well within one, and the item stays open.
+
+Toward a ``make signoff`` within a session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A third of that time is the net ECO and the marker repair, which route again the nets of the
+hold ECO's delay buffers (347 nets on run G's route) while every other wire stays. The buffers are
+needed because hold at FF changes between global and detailed route. ``make hold-loss``
+(``scripts/hold_loss.tcl`` and ``scripts/hold_loss.py``) times every register data pin of the
+top in ``func``, on run G's global-route database with its global routes and on its routed
+database with its extraction, one corner a session:
+
+.. code-block:: text
+
+   FF: 13067 register data pins timed for hold in both
+     hold change, late minus early (ps): 1st percentile -15.3, 5th -10.7, median -0.2, worst -31.1 (u_vec_unit.entry[3].beat[139]$_DFF_P_/D)
+     late hold under 0 ps: 37, under 5 ps: 189
+     early margin 10 ps: 4 pins under it early, 34 pins at or above it early miss hold late
+     early margin 15 ps: 1119 pins under it early, 0 pins at or above it early miss hold late
+     early margin 20 ps: 2911 pins under it early, 0 pins at or above it early miss hold late
+   SS: 13067 register data pins timed for hold in both
+     hold change, late minus early (ps): 1st percentile -23.9, 5th -16.4, median -0.5, worst -61.2 (u_tap.done_sync_stage[4].u_done_sync.stage2$_DFF_P_/D)
+     late hold under 0 ps: 1, under 5 ps: 1
+
+The global-route stage repairs hold at FF to 10 ps. On run G, a 15 ps margin would have
+left no pin under 0 ps at FF after detailed routing, and it would have taken 1,119 pins
+under the margin at global route: 744 SI pins, whose setup slack at SS is at least 758 ps
+in ``func``, and 375 D pins. The routed hold ECO also holds paths out of the partitions to
+14 ps more than the others, for the gap between the partition's timing model and flat
+timing, and that margin would have to move to global route as well.
+
+Two trials started from run G's clock-tree database in a separate build folder, with the
+stage's scripts changed by hand (not committed), at the lowest priority beside the clean
+rebuild. Both were stopped:
+
+- Global-route adjustments of 0.5 on M2 and 0.4 on M3 (0.25 before). The aim was the
+  detailed router's first pass, which on run G (and again in the clean rebuild) left 16,807 violations, most of them on M2
+  (5,802 end-of-line keep-out, 1,608 shorts), and took 54 of its 128 minutes. The global
+  router still had overflow in its 27th of 30 extra iterations, where run G's was clean
+  after 7, so M2 is crowded locally, at the pins, and a smaller capacity everywhere does
+  not serve.
+- The global-route stage's hold repair at FF with a 20 ps margin and the partitions' arcs
+  derated to 0.90 early (0.95 elsewhere). It found 6,231 endpoints under the margin (run
+  G: 2,808), the worst at -44.7 ps and -24.3 ns in all counting the margin, and ran 84
+  minutes without reporting one iteration. One margin for every endpoint is too coarse.
+
+Neither trial reached detailed routing, so neither says how long the net ECO would take.

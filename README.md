@@ -23,9 +23,11 @@ and of `4b81460` (partition).** The top ended `SIGNOFF PASS spmv_top: 29 passed`
 --release`. Flat timing across both levels passes every mode and corner, and every project
 check passes, the static drop at 1.25 times full load included (VDD 1.71%, VSS 2.21%
 against 3%). `signoff/pending` holds only the survivors of the mutant draw, with their
-three attempts. The figures come from the layouts as they were built step by step: no
-single `make signoff` from a clean checkout has yet rebuilt both levels, and the top's
-build takes longer than a working session.
+three attempts. `make signoff` in a clean clone with an empty `build/` rebuilt both levels
+to the same layouts, byte for byte (the GDS up to its header dates), and passed at both
+levels with every project check and flat timing. It started at commit `3efa0b4` and
+finished at `19f485b`, in two runs of `make signoff`, since its stages add up to about 10
+h 30 min (`runs/release.rst`, section Clean rebuild).
 Release 1.1 (tag `v1.1`, commit `84dafae`) is built from run G7 and the partition of
 `4b81460`: `signoff run --release` passed at both levels (`SIGNOFF PASS spmv_top: 30
 passed`, `SIGNOFF PASS spmv_partition: 29 passed`), and its record is `runs/release.rst`.
@@ -106,15 +108,17 @@ Also open, outside `signoff/pending`:
 - Each partition copy drops 1.10 to 1.13% on VSS inside at 1.25 times full load, above
   its 0.75% share, at its north rows beyond the last M6 pair. The block meets its 3%
   because the top uses less than its share.
-- No single `make signoff` from a clean checkout has rebuilt both levels to sign-off. One
-  was started on a clean clone of `3efa0b4` (the flow before the new mesh stage) with an
-  empty `build/`. By the time of this record it had rebuilt the partition, with netlists,
-  DEF, abstract and Liberty views equal byte for byte to the signed-off ones and `SIGNOFF
-  PASS spmv_partition: 28 passed` (the lock check does not apply outside the project's
-  folder), and the top through detailed routing and the hold ECO to the first mesh stage,
-  equal byte for byte to run G6's databases, in 5 h 23 min. The net ECO's first three
-  rounds then repeated run G5's. The rest of the net ECO (up to eight rounds), the marker
-  repair and sign-off were still to run (`runs/release.rst`, section Clean rebuild).
+- `make signoff` does not finish within eight hours. From an empty `build/` in a
+  clean clone it rebuilt both levels, equal byte for byte to the signed-off layouts, and
+  ended with `SIGNOFF PASS spmv_partition: 28 passed` and `SIGNOFF PASS spmv_top: 29
+  passed` (the lock check does not apply outside the project's folder, and passes in it on
+  the same limits), every layout check and flat timing passing. It ran in two parts: the first
+  was stopped in the net ECO, and `make signoff` at `19f485b` went on from the stages
+  built (313 min). Its stages add up to about 10 h 30 min, a third of it the net ECO and the
+  marker repair that route the routed hold ECO's buffers again. `make hold-loss` measures
+  the hold lost between global and detailed route (run G: 15 ps at FF would have covered
+  it), and two trials at global route were stopped (`runs/release.rst`, section Toward a
+  `make signoff` within a session).
 
 RTL freeze was declared at commit `0e3826d`. Since then one RTL change was made, in the
 bank, for the failing SRAM enable check (`runs/bank-reset.rst`).
@@ -140,6 +144,7 @@ NumPy, and the ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 | `make top-net-eco top-net-fix` | the top's net ECO on the routed database and the repair of its last rule-check markers |
 | `make top-bump-eco` | the supply mesh drawn again on the repaired top for the five-row bump map |
 | `make congestion-picture` | the top's track-use map from its global route |
+| `make hold-loss` | hold slack of every register data pin of the top at global and at detailed route, at FF and SS, with the loss between them |
 | `make signoff` | both levels to GDS, the partition's sign-off beside the top's layout, the top's sign-off beside the layout checks, then flat timing; verdicts and wall time in `build/signoff_run` |
 | `make own-checks` | scan shift and four-state reset runs, flat timing, Vt mix, utilization, channels, power ratios, SRAM enables, the idle check, IR drop at 1.25 times full load |
 | `make ir-full-load` | static drop of each rail at 1.25 times full load on both final layouts (`make ir-full-load-bad-input` shows it failing on half the bumps) |
