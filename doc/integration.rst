@@ -15,7 +15,11 @@ section Run G7). They are read from the top's sign-off of run G7, the
 partition's sign-off of ``4b81460``, the project's own checks on the final
 netlists of both, and the views that ``make views`` wrote from those layouts. A
 figure that was not measured again names its run. Run E is the top's earlier
-layout of commit ``13f5588``.
+layout of commit ``13f5588``. Run I is the top's layout of the current RTL
+(scripts of commit ``1d94608``), with the TAP and vector unit mends. Its outline,
+pins, partitions and supply mesh are drawn by the same scripts as run G7's, but
+the figures below have not been measured again on it. Its sign-off and check
+results are given in the README and in the run record Vector unit and TAP mends.
 
 Sign-off passes at both levels: ``SIGNOFF PASS spmv_top: 29 passed`` on run G7
 and ``SIGNOFF PASS spmv_partition: 29 passed`` on the partition of ``4b81460``, among

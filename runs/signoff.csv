@@ -34,16 +34,16 @@ spmv_top,bench_partial_end_ns,4341
 spmv_top,bench_partial_start_ns,182
 spmv_top,bench_workload_end_ns,3824
 spmv_top,bench_workload_start_ns,232
-spmv_top,cell_area_um2,5602.31
+spmv_top,cell_area_um2,5786.31
 spmv_top,core_area_um2,119219
 spmv_top,die_area_um2,121000
-spmv_top,excepted_endpoints,780
+spmv_top,excepted_endpoints,876
 spmv_top,exceptions,16
-spmv_top,hold_slack_ns,0.004325
+spmv_top,hold_slack_ns,0.000169
 spmv_top,max_delays_ns,1.111
 spmv_top,period_ns,1.111
-spmv_top,power_mw,191.843
-spmv_top,setup_slack_ns,0.000962
-spmv_top,synth_cells,21733
-spmv_top,timed_endpoints,43768
-spmv_top,wire_length_um,717589
+spmv_top,power_mw,191.904
+spmv_top,setup_slack_ns,0.010098
+spmv_top,synth_cells,22097
+spmv_top,timed_endpoints,44062
+spmv_top,wire_length_um,711517

@@ -271,6 +271,7 @@ ECO with a net ECO of the two nets and the last swaps to +14.4 ps.
    last swaps             23 swaps, +0.5 to +10.1                     (none)
    final, func SS setup   +10.1 ps                                    -17.7 ps
    final, func hold       FF -1.0 (one scan input), TT +7.4, SS +21.9  FF -17.7, TT +6.6, SS +6.0
+   after the swap stage   setup SS +10.1, hold FF +0.4, TT +11.1, SS +21.9
 
 The net ECO list is run H's (the 32 stream inputs over 285 ps of slew at SS
 after run H's detailed route, ``res_ready`` and ``vec_valid``). It was not
@@ -280,4 +281,69 @@ from either reaches the 30 worst of the final check. The worst setup paths left
 run from the vector readers into the partitions' element registers. The hold
 miss of the final check is a scan input (``status_ready[2]``) in the flow's
 ``func`` mode, which does not hold ``scan_en`` at 0.
+
+The first sign-off of run I (``-j 10 --record``, 33 minutes) passed 26 checks
+and failed three:
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed
+         fail slew/func/SS: 1 pins over; worst place9088/A 0.3523 ns (at most 0.32)
+   FAIL  slack        51 of 54 items passed
+         fail hold/func/FF: -0.000967 ns (at least 0), u_config_centre.columns_in[1]$_SDFFE_PN0P_/QN to status_ready[2]$_SDFF_PN0_/SI
+   FAIL  levels       0 of 1 items passed
+         fail spmv_partition: build/signoff/spmv_partition/report.json says PASS, but changed since: rtl/spmv_tap.v
+
+``place9088/A`` ends a 126 um net along the spine from ``place9089``, an RVT
+BUFx3. The hold miss is a scan stitch from an ``aclk`` register to a ``clk``
+register, which the routed hold ECO leaves out because it reads the three
+corners in one session, where the divided clock's latency is mixed. The
+partition's sign-off was run again on the current RTL and passed
+(``SIGNOFF PASS spmv_partition: 29 passed``).
+
+A stage before the final (``flow/top_swap_eco.tcl``, commit ``1d94608``) swaps
+``place9089`` to SLVT (307.6 ps at ``place9088/A``, LVT would give 322.9 ps) and
+puts one BUFx2 in front of ``status_ready[2]/SI``, whose two nets the net ECO's
+passes route on a held copy in one round with no marker and no other wire
+changed. A first try made the leaf above ``status_ready[2]`` faster instead
+(``clkbuf_regs_0_clk`` to LVT, +1.3 ps there). That moved the register nearest
+the mean ``clk`` arrival, which the SDC takes as the port budgets' reference,
+25 ps earlier, and the final check then read -7.9 ps of setup on
+``scan_out[31]`` and -3.8 ps of hold on ``nonzero_count[2]`` at SS. A clock
+swap near the reference can therefore move every port budget, which a delay
+buffer does not.
+
+The partition's sign-off passed again on the current RTL (``SIGNOFF PASS
+spmv_partition: 29 passed``, 15 minutes). A second sign-off of the top was
+started while the partition's was still running. It passed every check but
+levels, which found no passing report of the partition at its start, and it
+counted the partitions with no power (11.1 mW in its figures). It is not kept.
+Run after the partition's, with the swap stage in place (``-j 12 --record``, 36
+minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS spmv_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   setup/func/SS  +10.1 ps  u_vec_unit.reader[3].u_reader.pair[0] to element_data[238]
+   hold/func/FF   +0.17 ps  mat_valid[1] to nonzero_count[2] (TT +5.6, SS +15.1, the same in shift and bist)
+   port registers 44.1 ps from the mean at SS (at most 55.6), none over in 3,454
+   drop           VDD 1.25%, VSS 1.22% at the workload's power
+
+Every layout check of the project passed on run I (scan shift and four-state
+reset at both levels, Vt mix with 0.6% SLVT at the top, utilization, channels,
+power ratios of 3.9% idle and 26.4% partial, SRAM enables, idle check, and the
+drop at 1.25 times full load of VDD 1.67% and VSS 2.21% at 370.1 mW), and
+``make views`` wrote both levels' views with the pin order of both abstracts
+checked, all on the final database after the swap stage. Flat timing (``make
+flat-timing``, on the sign-off run's parasitics) passed all nine sessions:
+
+.. code-block:: text
+
+   mode   corner result    setup     hold     into   out of     into   out of
+   func   SS     pass        7.1     15.1    155.5      7.1     79.9     56.1
+   func   TT     pass      188.5      5.6    439.9    188.5     33.9     36.5
+   func   FF     pass      270.6      0.2    593.9    293.8     10.8     26.2
+   flat-timing: every session passed
+
+Bist reads the same as func at every corner, and shift the same hold with more setup.
 

@@ -9,31 +9,32 @@ the SS corner with the team's own Yosys and OpenROAD scripts, driven by make.
 
 ![spmv_top, routed](doc/pictures/spmv_top_final.png)
 
-The routed top of run G7 (run G's route through the ECO stages, `make top-final` with the
-scripts of commit `e38f859`, 550 x 220 um die): eight partitions (light blue) with the north row mirrored,
+The routed top of run I (`make top-final` from synthesis with the scripts of commit
+`1d94608`, 550 x 220 um die): eight partitions (light blue) with the north row mirrored,
 the vector unit (orange) at the spine's centre, and the register file and TAP at the west
 end. The signed-off partition of `4b81460` is drawn in
 `doc/pictures/spmv_partition_final.png` (`make pictures`): the four SRAMs (black) on the
 south edge, the banks (blue) against their pin edges, the multipliers (orange) and the
 column stage (green) under the stream ports on the north edge.
 
-**Status: the partition is signed off; the top of the current RTL is not yet.** Since
-release 1.1 two faults of the top were mended, in the vector unit (a START with ENABLE = 0
-left its vector beats in the FIFO) and in the TAP (a reset could pair a fresh BIST done
-with a cleared fail), with a test of each that fails on the old RTL
-(`runs/vector-tap-mends.rst`). The top's signed-off layout, run G7, holds the RTL before
-the mends. Run H builds the top of the mended RTL on the partition of `4b81460`, with the
-hold repair at global route raised to 20 ps at FF (commit `b1935e5`), and its state is given
-under What is closed and what is open. The partition, rebuilt unchanged from an empty
-`build/`, passed `signoff run signoff/spmv_partition.toml -j 4` at `e431ca3` (`SIGNOFF PASS
-spmv_partition: 29 passed`). On run G7 the top ended `SIGNOFF PASS spmv_top: 29 passed`
-(recorded), flat timing passed every mode and corner, and every project check passed, the
-static drop at 1.25 times full load included (VDD 1.71%, VSS 2.21% against 3%).
-`signoff/pending` holds only the survivors of the mutant draw, with their three attempts.
-`make signoff` in a clean clone with an empty `build/` rebuilt both levels of run G7 to the
-same layouts, byte for byte (the GDS up to its header dates), and passed at both levels with
-every project check and flat timing, in two runs of `make signoff` (`runs/release.rst`,
-section Clean rebuild).
+**Status: both levels of the current RTL are signed off.** Since release 1.1 three faults
+of the top were mended: in the vector unit (a START with ENABLE = 0 left its vector beats
+in the FIFO) and twice in the TAP (a reset could pair a fresh BIST done with a cleared
+fail, and Update-DR set `bist_start` on the rising edge after it instead of the falling
+edge in it), each with a test that fails on the old RTL (`runs/vector-tap-mends.rst`).
+The top of the mended RTL is run I, built from synthesis with the scripts of `1d94608`
+on the partition of `4b81460`. At `1d94608` it ended `SIGNOFF PASS spmv_top: 29 passed` (recorded in
+`runs/signoff.csv`), and the partition, rebuilt unchanged from an empty `build/`, ended
+`SIGNOFF PASS spmv_partition: 29 passed` on the same RTL. Every project check passed on
+run I's final layout, the drop at 1.25 times full load included (VDD 1.67%, VSS 2.21%
+against 3%), and flat timing across both levels passed in every mode and corner. Run H, the first top of the mended RTL, missed setup at SS by
+13.5 ps and is kept only in the record. `signoff/pending` holds only the survivors of the
+mutant draw, with their three attempts. The layout of release 1.1, run G7, holds the RTL
+before the mends. `make signoff` in a clean clone with an empty `build/` rebuilt both
+levels of run G7 to the same layouts, byte for byte (the GDS up to its header dates), and
+passed at both levels with every project check and flat timing, in two runs of `make
+signoff` (`runs/release.rst`, section Clean rebuild). That rebuild has not been repeated
+for run I.
 Release 1.1 (tag `v1.1`, commit `84dafae`) is built from run G7 and the partition of
 `4b81460`: `signoff run --release` passed at both levels (`SIGNOFF PASS spmv_top: 30
 passed`, `SIGNOFF PASS spmv_partition: 29 passed`), and its record is `runs/release.rst`.
@@ -48,8 +49,8 @@ is an earlier full sign-off, on the partition of `7015570`, and runs G4 to G7 ta
 G's route through the ECO stages of `890949b`, `765d99b`, `355a34d` and `e38f859`. The partition of `4b81460` is the rebuild after the
 bank's reset fix with the frozen outline (`runs/bank-reset.rst`), signed off with
 `signoff run signoff/spmv_partition.toml -j 4 --record`. The top's rows are those of run
-G7, whose RTL predates the vector unit and TAP mends. Run H, the top of the current RTL,
-is not closed, and its figures are given under What is closed and what is open.
+I, the top of the current RTL (`runs/vector-tap-mends.rst`, section Run I), with run
+G7's figure in parentheses where it differs.
 
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
@@ -57,26 +58,26 @@ is not closed, and its figures are given under What is closed and what is open.
 | core clock, partition, setup at SS | 1.111 ns, 5% OCV, 33 ps uncertainty | +14.7 ps, all modes | sign-off, partition of `4b81460` | met |
 | hold, partition, every corner | no violation, 8 ps uncertainty | +16.8 ps | sign-off, partition of `4b81460` | met |
 | partition die area | at most 10,870 um2 | 10,868.6 um2 (127.386 x 85.32 um) | sign-off, partition of `4b81460` | met (10,892 um2 on `556a5d9`, before the outline was frozen) |
-| core clock, top, setup | as the partition | +0.96 ps (every mode) | sign-off, run G7, `e38f859` | met |
-| hold, top | no violation | +4.33 ps (worst over SS, TT and FF, every mode) | sign-off, run G7, `e38f859` | met |
-| port registers, top | within 55.6 ps of the mean arrival | 55.15 ps at worst (run G2: 18 outside at SS, up to 88.2 ps) | sign-off's clocks, run G7 | met |
-| clock-pin slew at TT | at most 60 ps | passes | sign-off's clocks, run G7 | met |
-| slew and capacitance | Liberty's limits | clean at both levels (run G2: 1 pin at 326.6 ps against 320 ps at SS) | sign-off, `4b81460` and run G7 | met |
-| top die area | at most 121,000 um2 | 121,000 um2 (550 x 220 um) | sign-off's goals, run G7 | met |
+| core clock, top, setup | as the partition | +10.1 ps (every mode; run G7 +0.96 ps) | sign-off, run I, `1d94608` | met |
+| hold, top | no violation | +0.17 ps at FF, +5.6 ps at TT, +15.1 ps at SS, every mode (run G7 +4.33 ps) | sign-off, run I, `1d94608` | met |
+| port registers, top | within 55.6 ps of the mean arrival | 44.1 ps at worst, at SS (run G7 55.15 ps) | sign-off's clocks, run I | met |
+| clock-pin slew at TT | at most 60 ps | passes | sign-off's clocks, run I | met |
+| slew and capacitance | Liberty's limits | clean at both levels (run I before its swap stage: 1 pin at 352.3 ps against 320 ps at SS) | sign-off, `4b81460` and run I | met |
+| top die area | at most 121,000 um2 | 121,000 um2 (550 x 220 um) | sign-off's goals, run I | met |
 | partition utilization | 56%, within 3 points | 55.4% | sign-off's cell and core areas, `4b81460` | met |
-| SLVT share | at most 32% per level | partition 2.9%, top 0.6% | `make vt-mix`, partition of `4b81460`, run G7 | met |
-| static IR drop at the workload's power | 0.6% partition, 1.8% top | partition 0.49%; top VDD 1.25%, VSS 1.22% fed at its bumps (run G6: 1.37% and 1.44%) | sign-off, `4b81460` and run G7 | met |
-| static IR drop at 1.25 times full load | 3% per rail, both levels added | VDD 1.71%, VSS 2.21% at 369.8 mW (estimate); run G6 3.26% and 3.76% with each copy as one load, 2.27% and 3.00% with the load at its vias | `make ir-full-load`, run G7 and the partition of `4b81460` | met |
-| DRC and LVS | clean | clean at both levels (the top's deck ran on 242 of its 1,210 windows); run G5 had 10 corner-spacing markers in the routing check and 9 in DRC, beside the net ECO's wires | sign-off, `4b81460` and run G7 | met |
-| scan shift | every chain shifts | partition 8 chains, top 72 chains | `make scan-shift-partition` on `4b81460`, `make scan-shift-top` on run G7 | met |
-| four-state reset | no unknown control output | 0 unknown samples | `make xcheck-partition` on `4b81460`, `make xcheck-top` on run G7 | met |
-| memory BIST | passes, fails on an injected fault | passes on the final netlists, a stuck bit in every partition flagged | sign-off's gatesim, `4b81460` and run G7 | met |
-| idle standard-cell power | at most 15% of full load | 3.9% | `make power-ratio`, run G7 and the partition of `4b81460` | met |
-| partial-load power, two partitions | at most 40% of full load | 26.3% | `make power-ratio`, run G7 and the partition of `4b81460` | met |
-| SRAM enables only on accessing cycles | by rule | no enable without an access, and no access without an enable, in the workload, idle and partial runs (idle: 10,120 read and 14,232 write enables) | `make sram-enables` on the final netlists of run G7 and the partition of `4b81460` | met |
-| channels between partitions | at most 10 um | 9.99 um | `make channels`, run G7 | met |
-| flat timing | no violation across the levels | every mode and corner passes: setup +1.0 ps at SS, hold +4.3 ps at FF, +5.7 ps on paths out of the partitions (run G4: -1.0 ps there) | `make flat-timing`, run G7 and the partition of `4b81460` | met |
-| size | 32,300 cells per partition, 17,200 of the top's own | 32,371 and 21,733 after synthesis | sign-off's size check (1.5 times, without buffers), `4b81460` and run E | within sign-off's bar; the top is over its planned size |
+| SLVT share | at most 32% per level | partition 2.9%, top 0.6% | `make vt-mix`, partition of `4b81460`, run I | met |
+| static IR drop at the workload's power | 0.6% partition, 1.8% top | partition 0.49%; top VDD 1.25%, VSS 1.22% fed at its bumps (run G7 the same) | sign-off, `4b81460` and run I | met |
+| static IR drop at 1.25 times full load | 3% per rail, both levels added | VDD 1.67%, VSS 2.21% at 370.1 mW (estimate; run G7 1.71% and 2.21%) | `make ir-full-load`, run I and the partition of `4b81460` | met |
+| DRC and LVS | clean | clean at both levels (the top's deck ran on 242 of its 1,210 windows); run G5 had 10 corner-spacing markers in the routing check and 9 in DRC, beside the net ECO's wires | sign-off, `4b81460` and run I | met |
+| scan shift | every chain shifts | partition 8 chains, top 72 chains (606 to 780 flip-flops) | `make scan-shift-partition` on `4b81460`, `make scan-shift-top` on run I | met |
+| four-state reset | no unknown control output | 0 unknown samples | `make xcheck-partition` on `4b81460`, `make xcheck-top` on run I | met |
+| memory BIST | passes, fails on an injected fault | passes on the final netlists, a stuck bit in every partition flagged | sign-off's gatesim, `4b81460` and run I | met |
+| idle standard-cell power | at most 15% of full load | 3.9% | `make power-ratio`, run I and the partition of `4b81460` | met |
+| partial-load power, two partitions | at most 40% of full load | 26.4% (run G7 26.3%) | `make power-ratio`, run I and the partition of `4b81460` | met |
+| SRAM enables only on accessing cycles | by rule | no enable without an access, and no access without an enable, in the workload, idle and partial runs (idle: 10,120 read and 14,232 write enables) | `make sram-enables` on the final netlists of run I and the partition of `4b81460` | met |
+| channels between partitions | at most 10 um | 9.99 um | `make channels`, run I | met |
+| flat timing | no violation across the levels | every mode and corner passes: setup +7.1 ps at SS, hold +0.2 ps at FF, and +26.2 ps of hold on paths out of the partitions at FF (run G7: setup +1.0, hold +4.3) | `make flat-timing`, run I and the partition of `4b81460` | met |
+| size | 32,300 cells per partition, 17,200 of the top's own | 32,371 and 22,097 after synthesis | sign-off's size check (1.5 times, without buffers), `4b81460` and run I | within sign-off's bar; the top is over its planned size |
 
 ## What is closed and what is open
 
@@ -84,6 +85,20 @@ Closed for the partition: sign-off (`SIGNOFF PASS spmv_partition: 29 passed`, go
 the record check included, under `signoff run --release`) on the layout of `4b81460`,
 with the bank's pipeline enables masked by the reset, 20 ps of hold margin and the frozen
 outline. Its scan shift (8 chains) and four-state reset pass on that final netlist.
+
+Closed for the top of the current RTL (run I, layout built with the scripts of `1d94608`):
+sign-off, `SIGNOFF PASS spmv_top: 29 passed`, recorded in `runs/signoff.csv`; flat timing across both levels in every mode and corner; the project's
+scan shift (72 chains), four-state reset, Vt mix, utilization, channels, power ratios
+(idle 3.9%, partial 26.4%), SRAM enable counts, idle check and the drop at 1.25 times full
+load (VDD 1.67%, VSS 2.21%) on run I's final layout; `make views` on run I, with the pin
+order of both abstracts checked. Run I closed run H's setup misses
+on `vec_valid` and `res_ready` into clock-gate enables with a stage that removes the
+repeaters the global-route repair had strung along the channel on those two inputs, so
+that the net ECO routes each pin straight to its input buffer on M7, and with threshold
+swaps again after the net ECO (clock gates at failing endpoints included). Its last slew
+and hold misses (one pin each) were closed by a swap and hold-buffer stage before the
+final. The setup ECO now works to its 5 ps margin: it had read the margin in seconds
+where the timer wants ps, and so only ever reached paths below 0 ps.
 
 Closed for the top of the RTL before the vector unit and TAP mends (run G7, layout built
 with the scripts of `e38f859`, unless named):
@@ -107,15 +122,15 @@ repair draws the mesh again with 1.76 um straps for five bump rows from 10 um, w
 moves no signal wire.
 
 Open for the top of the current RTL:
-- Run H is not signed off. It was built from synthesis with the scripts of `413458a` on
-  the rebuilt partition and routed clean in 63 minutes. Its final database (`make
-  top-final`) reads -17.7 ps of setup at SS in `func`, on `vec_valid` and `res_ready`
-  into clock-gate enables and on `scan_out[25]`, and -17.7 ps of hold at FF on three scan
-  inputs whose hold buffers the routed hold ECO had judged on the route stage's
-  extraction. The net ECO of `e5f7151` moved 32 stream inputs that ran about 90 um on M3
-  onto M7, which cleared the slew limit at SS (16 over it before, up to 377.3 ps), but it
-  changed their timing after the setup and hold ECOs had judged it
-  (`runs/vector-tap-mends.rst`, section Run H).
+- The integration notes still give run G7's figures (pins, budgets, clock arrivals, power
+  and drop), each naming that run. `make views` has been run on run I, with the pin order
+  of both abstracts checked, but its views have not been read into the notes.
+- Run I's net ECO list is run H's: the 32 stream inputs over 285 ps of slew at SS after
+  run H's detailed route, `res_ready` and `vec_valid`. It was not drawn again from run
+  I's route, and sign-off found no slew over the limit on those inputs.
+- Hold at FF passes by 0.17 ps, on `mat_valid[1]` into `nonzero_count[2]`, an input held
+  to the budget's minimum delay of 0 ps. The stages that repair hold judge only clk-to-clk
+  paths, and run I's one miss across `aclk` and `clk` needed a named buffer.
 
 Open, with its figure in `signoff/pending`:
 - Five mutants survive sign-off's draw: three that show only in power, which `make
@@ -129,8 +144,6 @@ Also open, outside `signoff/pending`:
   the specification's bench table gives one per partition, each in another bank and near
   the last address (seen in the run's log of sign-off's bench check at `4f14612`). BIST
   still flags every partition, but the spread of banks and addresses is not exercised.
-- The port registers pass by 0.40 ps at SS. The four earliest hang on an RVT leaf, which
-  no threshold swap can slow.
 - Each partition copy drops 1.10 to 1.13% on VSS inside at 1.25 times full load, above
   its 0.75% share, at its north rows beyond the last M6 pair. The block meets its 3%
   because the top uses less than its share.
@@ -156,13 +169,13 @@ Also open, outside `signoff/pending`:
 
 RTL freeze was declared at commit `0e3826d`. Since then the RTL was changed in the bank,
 for the failing SRAM enable check (`runs/bank-reset.rst`), and in the top's vector unit
-and TAP (`runs/vector-tap-mends.rst`).
+and, twice, in its TAP (`runs/vector-tap-mends.rst`).
 
 CI runs on every landing (`bash .ci/run`): sign-off's lock, design, bench, mutants and
 coverage checks on the top, lock, design, bench and coverage on the partition, the unit
 benches and their bad input, the partition flow through placement with
 `scripts/check_floorplan.tcl`, and `signoff run --early` on both levels, the function
-checks beside the partition build. It passed in a clean clone of `e431ca3` with an empty HOME in 621 s (10 minutes).
+checks beside the partition build. It passed in a clean clone of `edcd7de` with an empty HOME in 691 s (12 minutes).
 
 ## Using it
 
@@ -177,6 +190,7 @@ NumPy, and the ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 | `make top-final` | the top to GDS on the partition's views |
 | `make top-net-eco top-net-fix` | the top's net ECO on the routed database and the repair of its last rule-check markers |
 | `make top-bump-eco` | the supply mesh drawn again on the repaired top for the five-row bump map |
+| `make top-port-eco top-last-eco top-swap-eco` | the top's repeater removal on `vec_valid` and `res_ready`, the threshold swaps after the net ECO, and the named swaps and hold buffers before the final |
 | `make congestion-picture` | the top's track-use map from its global route |
 | `make hold-loss` | hold slack of every register data pin of the top at global and at detailed route, at FF and SS, with the loss between them |
 | `make signoff` | both levels to GDS, the partition's sign-off beside the top's layout, the top's sign-off beside the layout checks, then flat timing; verdicts and wall time in `build/signoff_run` |
