@@ -60,7 +60,7 @@ or misses a target, and minor where it costs margin or rests on an estimate.
      - The top's 1.8% IR share needs about 2.5 times the strap coverage of the kit's own case, because alternating bumps give each rail half the feed points (estimate).
      - serious
      - The M8 and M9 mesh is sized by a grid-only analysis at the first top floorplan, with the bumps as feed points. On the final layout it has 1.76 um straps, three of each rail under every bump, fed by five bump rows.
-     - sign-off ir at both levels (passes), ``make ir-full-load`` (passes on run top-closure-G7 at 1.71% and 2.21%; failed up to run top-closure-G6)
+     - sign-off ir at both levels (passes), ``make ir-full-load`` (passes on run I at 1.67% and 2.21%; failed up to run top-closure-G6)
    * - 10
      - The element credit loop is eight registered cycles, so 16 credits at two elements per cycle leave no slack, and one more register caps the link at 1.78 per cycle.
      - minor
@@ -156,6 +156,6 @@ interface.
      - fixed
      - bench run ``axil`` (RUN wrapped past 15 with partitions 1 to 7 holding 0)
 
-Finding 9 is covered on run top-closure-G7. The top stays within its share at
+Finding 9 is covered on run I, the top of the current RTL. The top stays within its share at
 1.25 times full load, while each partition copy drops more than its share on VSS
 inside, so the block meets its 3% on the sum.

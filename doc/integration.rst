@@ -8,27 +8,23 @@ hardened partition ``spmv_partition`` in two rows about an east-west spine,
 which carries the top's own logic. It is instantiated with no parameters. Its
 ports, formats and registers are given in the Essequibo-SPMV interface.
 
-Unless stated otherwise, the figures below come from run G7, the top's layout
-built by ``make top-final`` with the scripts of commit ``e38f859`` on the
-partition of commit ``4b81460`` (run record Top on the passing partition,
-section Run G7). They are read from the top's sign-off of run G7, the
+Unless stated otherwise, the figures below come from run I, the top's layout
+built from synthesis by ``make top-final`` with the scripts of commit
+``1d94608`` on the partition of commit ``4b81460`` (run record Vector unit and
+TAP mends, section Run I). They are read from the top's sign-off of run I, the
 partition's sign-off of ``4b81460``, the project's own checks on the final
 netlists of both, and the views that ``make views`` wrote from those layouts. A
 figure that was not measured again names its run. Run E is the top's earlier
-layout of commit ``13f5588``. Run I is the top's layout of the current RTL
-(scripts of commit ``1d94608``), with the TAP and vector unit mends. Its outline,
-pins, partitions and supply mesh are drawn by the same scripts as run G7's, but
-the figures below have not been measured again on it. Its sign-off and check
-results are given in the README and in the run record Vector unit and TAP mends.
+layout of commit ``13f5588``, and run G7 the layout of release 1.1, which holds
+the RTL before the TAP and vector unit mends.
 
-Sign-off passes at both levels: ``SIGNOFF PASS spmv_top: 29 passed`` on run G7
+Sign-off passes at both levels: ``SIGNOFF PASS spmv_top: 29 passed`` on run I
 and ``SIGNOFF PASS spmv_partition: 29 passed`` on the partition of ``4b81460``, among
 them setup and hold in every mode at SS, TT and FF, the port registers, slew,
 routing, DRC, LVS and the static drop at the workload's power. DRC ran on 242 of
 the die's 1,210 windows, which sign-off draws, so the rest of the die has not
-been checked by it. The static drop at 1.25 times full load, the one target
-missed on run G6, is met on run G7 at 1.71% on VDD and 2.21% on VSS against 3%
-(section IR drop).
+been checked by it. The static drop at 1.25 times full load is met on run I
+at 1.67% on VDD and 2.21% on VSS against 3% (section IR drop).
 
 
 Outline and pins
@@ -51,8 +47,8 @@ Outline and pins
    * - spine
      - y = 90 to 130 um, the only rows of standard cells
 
-The die is the ``SIZE`` of run G7's abstract, the core that of its sign-off,
-and the columns and channels those of ``make channels`` on run G7.
+The die is the ``SIZE`` of run I's abstract, the core that of its sign-off,
+and the columns and channels those of ``make channels`` on run I.
 
 Every signal pin sits on the south or the west edge. South pins are on M7
 (0.032 x 0.4 um) and west pins on M4 (0.4 x 0.024 um). The north and east
@@ -100,7 +96,7 @@ its span, and south pins keep off the M7 supply straps.
      - 72
      - ``scan_out[71:0]``
 
-The spans and positions are those of run G7's abstract, which holds 1,868
+The spans and positions are those of run I's abstract, which holds 1,868
 signal pins, 1,609 on the south edge and 259 on the west edge. The exact order
 of every pin is the pin-order file listed under Views. The
 matrix streams of ``u_part{l}`` and ``u_part{l+4}`` enter under column ``l``.
@@ -113,12 +109,12 @@ Layers
 ------
 
 The block uses every routing layer of the kit, so the chip routes nothing over
-it. Run G7's abstract blocks every metal layer from M1 to M9, and the
+it. Run I's abstract blocks every metal layer from M1 to M9, and the
 threshold-voltage implant layers, with one rectangle from (0, 0) to
 (548.91, 218.7) um, the die's origin to the upper-right corner of its core. It
 lists no cut layer, because every metal layer is blocked. A strip 1.09 um wide
 along the east edge and 1.3 um wide along the north edge lies outside the
-blockage. Run G7's GDS holds no shape in either strip but the cell boundary, so
+blockage. Run I's GDS holds no shape in either strip but the cell boundary, so
 the chip may route there.
 
 .. list-table::
@@ -136,14 +132,14 @@ the chip may route there.
    * - M9
      - north-south supply mesh as on M8, whose straps are the block's supply pins
 
-The strap widths and pitches in the table are those of run G7's GDS.
+The strap widths and pitches in the table are those of run I's GDS.
 
 
 Supply and bumps
 ----------------
 
 The block has one supply, VDD, and its ground, VSS. Its supply pins are the M9
-straps of the mesh, 97 for each rail in run G7's abstract, each 1.76 um wide
+straps of the mesh, 97 for each rail in run I's abstract, each 1.76 um wide
 and running the height of the core (y = 1.08 to 218.7 um). Each rail's straps
 lie at a pitch of 5.556 um, interleaved with the other rail's. The mesh is
 designed to be fed by bumps directly above it, on a 50 um grid of 11 columns
@@ -205,7 +201,7 @@ Clocks
 
 ``clk`` enters at the centre of the south edge and drives the block's own
 balanced tree to the partitions and the spine's registers. Its pin presents
-12.7 fF at SS, 12.9 fF at TT and 13.1 fF at FF in run G7's Liberty views. The
+15.5 fF at SS, 15.6 fF at TT and 15.9 fF at FF in run I's Liberty views. The
 port budgets below count from the mean arrival of ``clk`` at the port
 registers. A chip register on a stream path must be clocked at that arrival, or
 the difference comes out of the budget. The sign-off timing and the hand-off
@@ -221,32 +217,49 @@ clock, with 5% OCV on cells and nets (derates of 1.05 late and 0.95 early).
      - TT
      - FF
    * - ``clk``, mean at the port registers
-     - 750.6
-     - 528.4
-     - 402.6
+     - 725.4
+     - 513.6
+     - 394.3
    * - ``clk``, farthest port register from the mean
-     - 55.2
-     - 36.8
-     - 30.6
+     - 44.1
+     - 36.2
+     - 31.3
    * - ``aclk``, mean at the AXI4-Lite registers
-     - 803.5
-     - 566.9
-     - 433.4
+     - 814.6
+     - 576.4
+     - 442.0
    * - ``tck``, mean at the TAP's port registers
-     - 190.5
-     - 141.3
-     - 113.7
+     - 206.3
+     - 149.8
+     - 118.7
+   * - ``clk``, network latency, earliest to latest clock pin
+     - 296.5 to 789.4
+     - 220.7 to 566.7
+     - 176.8 to 440.5
    * - ``clk``, insertion delay in the Liberty view, rise, minimum to maximum
-     - 299.3 to 778.5
-     - 221.4 to 550.1
-     - 176.6 to 423.2
+     - 310.1 to 751.8
+     - 231.0 to 539.7
+     - 185.1 to 198.4
 
-The first four rows are sign-off's clocks figures for run G7, over 3,453 port
-registers of ``clk``, 169 of ``aclk`` and 21 of ``tck``. The last row is the
-clock-tree arcs of the ``clk`` pin in run G7's Liberty views. The port
-registers of ``clk`` must lie within 55.55 ps (5% of the period) of their
-mean. On run G7 none lies outside at any corner, and the farthest, at SS, is
-0.40 ps inside the limit.
+The first four rows are sign-off's clocks figures for run I, over 3,454 port
+registers of ``clk``, 169 of ``aclk`` and 21 of ``tck``. The port registers of
+``clk`` must lie within 55.55 ps (5% of the period) of their mean. On run I
+none lies outside at any corner, and the farthest, at SS, is 11.5 ps inside the
+limit. The fifth row is OpenSTA's ``report_clock_latency`` on the final
+database with the SPEF of the views, at rising edges and with the SDC's
+derates. The earliest pin is a partition's ``clk`` pin and the latest a
+register of the top (``status_ready[2]`` at SS, ``status_ready[0]`` at TT and FF).
+The last row is the clock-tree arcs of the ``clk`` pin in run I's Liberty
+views. At SS and TT their maximum is the latest pin's latency without the late
+derate (789.4 / 1.05 = 751.8 ps, 566.7 / 1.05 = 539.7 ps). At FF the maximum
+of 198.4 ps is about 220 ps short, since the latest register of the top reads
+440.5 ps, or 419.5 ps without the derate.
+A partition's ``clk`` pin with a network latency of 198.4 ps and the partition's
+own insertion delay of 225.4 ps (its FF view) would arrive at 423.8 ps, later
+than that register. This fits ``write_timing_model`` taking that partition path
+as the latest and writing only its part outside the partition. The cause has
+not been traced in OpenSTA's code. The chip should take the block's insertion
+delay at FF from this table, not from the FF view.
 
 ``s_axil_aclk`` is ``clk`` divided by two inside the block, through a second
 clock gate on the same enable as the register file's ``aclk`` and beside it,
@@ -255,8 +268,10 @@ slice in front of the block, must be clocked from this pin. Its budgets of
 1.1 ns count from ``s_axil_aclk`` at the pin, and a master that divides
 ``clk`` itself may run in the opposite phase. No clock-domain crossing is
 needed on the master's side. The pin's arrival after ``clk`` at its own pin is
-given below, from run G7's sign-off timing, which reads the same in every
-mode.
+given below. The late arrival is that of sign-off's timing of run I, which
+reads the same in every mode. The early arrival was read by OpenSTA on run I's
+final database with sign-off's SPEF and the ``func`` SDC, where the late
+arrival and the setup slack from ``s_axil_awaddr[7]`` equal sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -267,13 +282,13 @@ mode.
      - TT
      - FF
    * - late
-     - 858.4
-     - 601.5
-     - 455.3
+     - 881.1
+     - 620.3
+     - 472.1
    * - early
-     - 749.5
-     - 526.6
-     - 399.4
+     - 771.2
+     - 543.8
+     - 414.8
 
 ``s_axil_aclk`` keeps running at 450 MHz through ``rst_n``. At the release one
 of its periods may be one ``clk`` cycle longer, and none is ever shorter. The
@@ -340,11 +355,13 @@ The stream and AXI4-Lite budgets hold in all three modes. ``scan_en`` and
 analysis, so their budgets are not timed. ``tdo`` changes on the falling edge
 of ``tck``.
 
-Run G7's sign-off meets every budget in every mode at SS, TT and FF. The table
+Run I's sign-off meets every budget in every mode at SS, TT and FF. The table
 gives the worst slack that its timing reports show on a path from or to each
-group, over all modes and corners. The stream inputs leave 6.1 ps of setup at
-SS, so their 440 ps cannot be relaxed. At FF the stream inputs leave 7.6 ps
-and the AXI4-Lite inputs 7.2 ps of hold against the minimum input delay of 0.
+group, over all modes and corners. The stream inputs leave 21.5 ps of setup at
+SS, so their 440 ps can hardly be relaxed. At FF the stream inputs leave
+0.17 ps of hold against the minimum input delay of 0 (``mat_valid[1]`` into
+``nonzero_count[2]``, in every mode), so a chip path into them must never be
+faster than that minimum. The AXI4-Lite inputs leave 23.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -354,29 +371,29 @@ and the AXI4-Lite inputs 7.2 ps of hold against the minimum input delay of 0.
      - setup (ps)
      - hold (ps)
    * - stream inputs
-     - +6.1 at SS (``mat_data[438]``)
-     - +7.6 at FF (``vec_data[65]``)
+     - +21.5 at SS (``mat_valid[3]``)
+     - +0.17 at FF (``mat_valid[1]``)
    * - stream outputs
-     - +53.5 at SS (``res_valid[3]``)
-     - +71.2 at FF (``res_data[78]``)
+     - +80.5 at SS (``res_tag[35]``)
+     - +66.9 at FF (``res_data[99]``)
    * - AXI4-Lite inputs
-     - +393.8 at SS (``s_axil_awaddr[7]``)
-     - +7.2 at FF (``s_axil_wdata[19]``)
+     - +357.6 at SS (``s_axil_awaddr[7]``)
+     - +23.7 at FF (``s_axil_wdata[3]``)
    * - AXI4-Lite outputs, ``sts_irq``
-     - +758.2 at SS (``s_axil_wready``)
-     - +48.0 at FF (``s_axil_rdata[5]``)
+     - +754.1 at SS (``sts_irq``)
+     - +41.4 at FF (``s_axil_rdata[31]``)
    * - ``scan_in``
-     - +6,228.9 at SS in ``shift`` (``scan_in[30]``)
-     - +9.7 at FF (``scan_in[65]``)
+     - +6,242.5 at SS in ``shift`` (``scan_in[22]``)
+     - +13.2 at FF (``scan_in[65]``)
    * - ``scan_out``
-     - +42.8 at SS in ``func`` and ``bist`` (``scan_out[60]``)
-     - +96.1 at FF (``scan_out[33]``)
+     - +12.3 at SS in ``func`` and ``bist`` (``scan_out[31]``)
+     - +94.0 at FF (``scan_out[64]``)
    * - ``tms``, ``tdi``, ``tdo``
-     - +1,599.9 at SS (``tdo``)
-     - +45.9 at FF (``tms``)
+     - +1,613.7 at SS (``tdo``)
+     - +35.2 at FF (``tms``)
 
 Flat timing across both levels, on the same netlists and parasitics, also
-passes every mode and corner on run G7 (setup +1.0 ps at SS, hold +4.3 ps at
+passes every mode and corner on run I (setup +7.1 ps at SS, hold +0.2 ps at
 FF).
 
 
@@ -413,7 +430,7 @@ The chip brings the block up as follows:
 reset does to the other domain is listed in the Essequibo-SPMV interface,
 section Resets.
 
-The four-state reset simulation of run G7's final netlists (``make
+The four-state reset simulation of run I's final netlists (``make
 xcheck-top``) holds ``rst_n`` low for 16 cycles and ``trst_n`` for 20 ns. It
 saw no unknown control output from the 17th to the 240th ``clk`` edge after
 the release.
@@ -450,23 +467,22 @@ chains. Chain ``8p + c`` is chain ``c`` of partition ``p``, and chains 64 to
      - 607
      - inverted
      - 40
-   * - 64, 65, 67, 68, 70
-     - 776
-     - true
-     - 5
-   * - 66, 69, 71
-     - 777
+   * - 64, 66, 68, 70
+     - 779
      - inverted
-     - 3
+     - 4
+   * - 65, 67, 69, 71
+     - 780
+     - true
+     - 4
 
-The chains hold 45,035 flip-flops, and one load takes 777 cycles, 7.77 us at
-100 MHz. The scan shift simulation of run G7's final netlists (``make
-scan-shift-top``) traced 72 chains of 606 to 777 flip-flops, 45,035 in all,
-and every chain shifted exactly its traced length. The split by chain and the
-output polarity in the table are those of run E's simulation, and they agree
-with run G7's counts. The TAP's 97 registers (81 set/reset flip-flops and 16
-others in run G7's netlist), its ``bist_start`` outputs and ``tdo`` included,
-stay off the chains. Only shift is a sign-off mode, and capture with
+The chains hold 45,060 flip-flops, and one load takes 780 cycles, 7.80 us at
+100 MHz. The scan shift simulation of run I's final netlists (``make
+scan-shift-top``) traced 72 chains of 606 to 780 flip-flops, 45,060 in all,
+and every chain shifted exactly its traced length, with the split and polarity
+of the table. The TAP's 129 registers (97 set/reset flip-flops and 32 others
+in run I's netlist), its ``bist_start`` outputs and ``tdo`` included, stay off
+the chains. Only shift is a sign-off mode, and capture with
 ``test_mode = 1`` and ``scan_en = 0`` has not been timed.
 
 
@@ -474,7 +490,7 @@ Power
 -----
 
 Power was computed at TT with the gate-level activity of the bench's runs on
-run G7's final netlists and extracted parasitics (``make power-ratio``). Full
+run I's final netlists and extracted parasitics (``make power-ratio``). Full
 load is the sustained workload, idle is the block with its clocks running and
 no work, and partial load has ``u_part0`` and ``u_part1`` busy.
 
@@ -489,7 +505,7 @@ no work, and partial load has ``u_part0`` and ``u_part1`` busy.
      - ratio to full load
      - SRAMs, kit view, run E (mW, estimate)
    * - full load
-     - 128.5
+     - 128.6
      - 25.4
      - 0.22
      - 100%
@@ -501,15 +517,15 @@ no work, and partial load has ``u_part0`` and ``u_part1`` busy.
      - 3.9%
      - 4.1
    * - partial load
-     - 33.8
-     - 9.0
+     - 33.9
+     - 9.1
      - 0.26
-     - 26.3%
+     - 26.4%
      - 40.8
 
 The standard cells split as 12.6 mW in the spine and 115.9 mW in the
 partitions at full load. Counted at 2.5 mW each, the 32 SRAMs add 80 mW, and
-full load is 208.5 mW, about 298 mA from VDD at 0.7 V or 10.6 mA for each of
+full load is 208.6 mW, about 298 mA from VDD at 0.7 V or 10.6 mA for each of
 the 28 VDD bumps (estimate). The SRAM column rests on the kit's typical-only
 SRAM view, which gives nearly twice the 2.5 mW at full load. It was read on run
 E and has not been read again. Power at SS and FF has not been computed.
@@ -537,18 +553,18 @@ provide for it on top.
    * - top, bumps to partition pins
      - 1.8%
      - 2.25%
-     - VDD 1.25%, VSS 1.22%, at 191.8 mW (run G7, estimate)
-     - VDD 0.76 to 0.91%, VSS 0.81 to 1.08% at the copies' worst vias, and 1.71% on VDD at a spine cell (run G7, estimate)
+     - VDD 1.25%, VSS 1.22%, at 191.9 mW (estimate)
+     - VDD 0.76 to 0.91%, VSS 0.81 to 1.08% at the copies' worst vias, and VDD 1.54%, VSS 1.42% at the top's own worst point (estimate)
    * - partition, pins to cells
      - 0.6%
      - 0.75%
      - VDD 0.47%, VSS 0.49%, at 22.6 mW (partition of ``4b81460``, estimate)
-     - VDD 0.71 to 0.79%, VSS 1.10 to 1.13% over the eight copies (run G7, estimate)
+     - VDD 0.71 to 0.79%, VSS 1.10 to 1.13% over the eight copies (estimate)
    * - block
      - 2.4%
      - 3.0%
      - not summed
-     - VDD 1.71%, VSS 2.21%, at 369.8 mW (run G7, estimate)
+     - VDD 1.67%, VSS 2.21%, at 370.1 mW (estimate)
 
 Sign-off measures each level alone at the workload's power. It feeds the top at
 its bump sites, 252 points on VDD and 243 on VSS along the M9 straps under the
@@ -557,10 +573,10 @@ raises the workload's activity to every bank reading and writing each cycle,
 counts each SRAM at 2.5 mW and scales the whole by 1.25. At the top each copy
 draws its power through its own M6-M7 vias, and the copy's own drop is added to
 the top's drop at its worst via, with the top fed at the same points
-(Essequibo-SPMV specification, section Drop at 1.25 times full load). On run G7
+(Essequibo-SPMV specification, section Drop at 1.25 times full load). On run I
 the worst sums are 11.7 mV on VDD at ``u_part3`` and 15.4 mV on VSS at
-``u_part0``, and the worst VDD point is one of the spine's cells at 11.9 mV, so
-the block meets its 3% on both rails with 5.6 mV to spare on VSS. The top stays
+``u_part0``, above the top's own worst points (10.8 mV on VDD and 10.0 mV on
+VSS), so the block meets its 3% on both rails with 5.6 mV to spare on VSS. The top stays
 within its share. A partition exceeds its share on VSS in every copy and on VDD
 in some, at its north rows beyond the last M6 pair. Every IR figure counts the
 SRAMs, so each is an estimate.
@@ -572,12 +588,11 @@ Views
 ``make views`` writes the hand-off views of both levels into ``build/views/LEVEL/``
 from the final databases, where ``LEVEL`` is ``spmv_top`` or ``spmv_partition``. The
 partition's views are needed only to time or verify the top again, and the top is built
-and signed off against them. The views handed off are those of run G7. ``make views``
-wrote the top's views in a checkout of commit ``846d3cc``, whose flow scripts are those
-of ``e38f859``, from the top's layout built with the scripts of ``e38f859``. The
-partition's views, written from its layout of commit ``4b81460``, were up to date and
-were kept. The files carry no commit of their own, so these commits must be kept with
-them. On run G7 every file below is present, and the pin-order check passed for both
+and signed off against them. The views handed off are those of run I. ``make views``
+wrote both levels' views in a checkout whose flow scripts are those of ``1d94608``, from
+the top's layout of run I and the partition's layout of commit ``4b81460``. The files
+carry no commit of their own, so these commits must be kept with them. On run I every
+file below is present, and the pin-order check passed for both
 abstracts (1,868 top pins, 1,609 on the south edge on M7 and 259 on the west edge on M4,
 and 332 partition pins on the north edge on M5).
 
@@ -610,7 +625,7 @@ and 332 partition pins on the north edge on M5).
      - ``flow/spmv_top.pins``, ``flow/spmv_partition.pins``
      - committed, and ``make views`` fails when a LEF's pins differ
 
-The kit ships no layout for ``fakeregfile_128x64``. Both GDS files of run G7 hold an
+The kit ships no layout for ``fakeregfile_128x64``. Both GDS files of run I hold an
 empty structure of that name at every SRAM position, 4 in the partition and 32 in the
 top, and the chip's stream-out must replace it with the memory's layout.
 
@@ -618,9 +633,9 @@ The top's Liberty has no arcs for the AXI4-Lite ports and ``sts_irq``, because t
 clocks, ``aclk`` and the forwarded ``s_axil_aclk``, are not defined on input ports. The
 chip times that interface from the budgets above, counted from ``s_axil_aclk`` at its
 pin. The hand-off SDC picks one reference register per clock for all three corners,
-where sign-off picks one per corner. In run G7's SDCs it is ``drain_data[436]`` for
-``clk`` in ``func`` and ``bist``, ``column0_start`` in ``shift``, and
-``u_tap.dr_shift[3]`` for ``tck``.
+where sign-off picks one per corner. In run I's SDCs it is ``drain_data[262]`` for
+``clk`` in ``func`` and ``bist``, ``vec_ready`` in ``shift``, and
+``u_tap.dr_shift[2]`` for ``tck``.
 
 The partition's abstract of ``4b81460`` has every signal pin on its north edge
 on M5, blocks M1 to M6 over its whole outline, and takes its 16 VDD and 16 VSS

@@ -831,11 +831,12 @@ its worst via, which is added to the copy's worst drop inside wherever the two
 lie. M8 and M9 take 0.4 ohm a square, since the platform gives them no
 resistance.
 
-On run top-closure-G7 with the partition of run partition-reset-2, at 369.8 mW
-(estimate), the drop is 1.71% on VDD, at one of the spine's cells, and 2.21% on
-VSS, within the limit. The top drops at most 0.91% and 1.08% at a copy's vias,
-within its share, and a copy 0.79% and 1.13% inside, over its share on VSS (run
-record Static drop at 1.25 times full load, section Run G7).
+On run I with the partition of run partition-reset-2, at 370.1 mW (estimate),
+the drop is 1.67% on VDD, at the vias of ``u_part3`` and inside it, and 2.21%
+on VSS, at ``u_part0``, within the limit. The top drops at most 0.91% and 1.08%
+at a copy's vias, within its share, and a copy 0.79% and 1.13% inside, over its
+share on VSS (``make ir-full-load`` on run I, run record Vector unit and TAP
+mends).
 
 Idle and partial load
 ~~~~~~~~~~~~~~~~~~~~~

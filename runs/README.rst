@@ -447,10 +447,10 @@ Runs
      - vector-tap-mends
    * - I
      - top
-     - run H with the TAP's falling-edge update, from synthesis, on the same partition; port ECO on ``vec_valid`` and ``res_ready``, setup ECO at its intended margin, threshold swaps again after the net ECO; routed clean in 57 min
-     - +10.1 (func, SS, final)
+     - run H with the TAP's falling-edge update, from synthesis, on the same partition; port ECO on ``vec_valid`` and ``res_ready``, setup ECO at its intended margin, threshold swaps again after the net ECO, a swap and hold-buffer stage before the final; routed clean in 57 min; ``SIGNOFF PASS spmv_top: 29 passed`` (recorded)
+     - +10.1 (sign-off)
      - 0
-     - -1.0 (FF, flow's func, one scan input)
+     - +0.17 (sign-off, worst corner)
      - 0
      - clean (detailed route)
      - 41,134 cells at global route, die 121,000
