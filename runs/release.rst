@@ -248,7 +248,7 @@ The second run's summary (``build/signoff_run/summary.txt``):
    0 SIGNOFF PASS spmv_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Outside the project's folder, sign-off finds no locked limits to compare, so the lock check
-did not apply in the clone (``N/A lock: there is no ../shared/lock``); otherwise both
+did not apply in the clone (``N/A lock``, since no lock folder lies beside it); otherwise both
 levels ran the checks of the recorded runs. The clone's ``signoff/`` folder is the same as
 the project's at ``19f485b``, and there ``signoff run signoff/LEVEL.toml --only lock``
 passed at both levels.
