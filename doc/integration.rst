@@ -256,10 +256,11 @@ of 198.4 ps is about 220 ps short, since the latest register of the top reads
 440.5 ps, or 419.5 ps without the derate.
 A partition's ``clk`` pin with a network latency of 198.4 ps and the partition's
 own insertion delay of 225.4 ps (its FF view) would arrive at 423.8 ps, later
-than that register. This fits ``write_timing_model`` taking that partition path
-as the latest and writing only its part outside the partition. The cause has
-not been traced in OpenSTA's code. The chip should take the block's insertion
-delay at FF from this table, not from the FF view.
+than that register. OpenSTA's published source of its clock latency search
+picks the latest path by its latency with a macro pin's own clock-tree delay
+added, while ``write_timing_model`` writes only that path's delay up to the
+pin. The chip should take the block's insertion delay at FF from this table,
+not from the FF view.
 
 ``s_axil_aclk`` is ``clk`` divided by two inside the block, through a second
 clock gate on the same enable as the register file's ``aclk`` and beside it,

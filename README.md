@@ -125,8 +125,9 @@ Open for the top of the current RTL:
 - The top's FF Liberty view (`make views` on run I) gives the `clk` pin a maximum
   clock-tree path of 198.4 ps, where OpenSTA reads the latest register at 440.5 ps on
   the same database (419.5 ps without the derate). The SS and TT views agree with the
-  timer. The integration notes, section Clocks, give the measured insertion delay for
-  the chip to use. The cause inside `write_timing_model` has not been traced.
+  timer. At FF a partition's `clk` pin with its own insertion delay added is the latest
+  path, and `write_timing_model` writes only the delay up to that pin. The integration
+  notes, section Clocks, give the measured insertion delay for the chip to use.
 - Run I's net ECO list is run H's: the 32 stream inputs over 285 ps of slew at SS after
   run H's detailed route, `res_ready` and `vec_valid`. It was not drawn again from run
   I's route, and sign-off found no slew over the limit on those inputs.
