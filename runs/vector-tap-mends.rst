@@ -347,3 +347,50 @@ flat-timing``, on the sign-off run's parasitics) passed all nine sessions:
 
 Bist reads the same as func at every corner, and shift the same hold with more setup.
 
+Clean rebuild
+-------------
+
+``make signoff`` was run in a clean clone of ``48bec1f`` with an empty
+``build/``, at nice level 5 beside lighter work. It ended after 254 minutes
+with ``make exit 0`` and every verdict passing:
+
+.. code-block:: text
+
+   0 SIGNOFF PASS spmv_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   0 SIGNOFF PASS spmv_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   0 flat-timing
+   0 scan-shift-partition, scan-shift-top, xcheck-partition, xcheck-top, vt-mix, utilization,
+     channels, power-ratio, sram-enables, idle-check, ir-full-load
+
+The lock check does not apply outside the project's folder. Each result was
+compared by SHA-256 with the step-by-step build of run I and the partition of
+``4b81460``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ran
+     - against the step-by-step build
+   * - partition, synthesis to views
+     - 14:37 to 15:16
+     - synthesis and final netlists, final database and DEF, abstract and the three Liberty views equal, the SPEF and GDS equal once their header dates are cleared
+   * - partition sign-off, beside the top's build
+     - from 15:16
+     - ``SIGNOFF PASS spmv_partition: 28 passed``
+   * - top, synthesis to clock tree
+     - 15:16 to 15:27
+     - synthesis netlist and the floorplan, grid, placement and clock-tree databases equal
+   * - top, global route with its hold passes
+     - 15:27 to 16:56
+     - every global-route database equal
+   * - top, detailed route
+     - 16:56 to 17:52
+     - equal, clean
+   * - top, ECO stages to the final GDS
+     - 17:52 to 18:14
+     - every ECO database, the final database, DEF and netlist equal, the SPEF and GDS equal once their header dates are cleared
+   * - top sign-off, layout checks and flat timing
+     - 18:14 to 18:54
+     - every verdict passing; the top's sign-off figures, the flat timing table and the drop at 1.25 times full load equal those of run I (setup +10.1 ps, hold +0.17 ps, 191.9 mW)
+

@@ -30,11 +30,10 @@ run I's final layout, the drop at 1.25 times full load included (VDD 1.67%, VSS 
 against 3%), and flat timing across both levels passed in every mode and corner. Run H, the first top of the mended RTL, missed setup at SS by
 13.5 ps and is kept only in the record. `signoff/pending` holds only the survivors of the
 mutant draw, with their three attempts. The layout of release 1.1, run G7, holds the RTL
-before the mends. `make signoff` in a clean clone with an empty `build/` rebuilt both
-levels of run G7 to the same layouts, byte for byte (the GDS up to its header dates), and
-passed at both levels with every project check and flat timing, in two runs of `make
-signoff` (`runs/release.rst`, section Clean rebuild). That rebuild has not been repeated
-for run I.
+before the mends. `make signoff` in a clean clone of `48bec1f` with an empty `build/`
+rebuilt both levels of run I to the same layouts, byte for byte (the GDS and SPEF up to
+their header dates), and passed at both levels with every project check and flat timing,
+in one run of 254 minutes (`runs/vector-tap-mends.rst`, section Clean rebuild).
 Release 1.1 (tag `v1.1`, commit `84dafae`) is built from run G7 and the partition of
 `4b81460`: `signoff run --release` passed at both levels (`SIGNOFF PASS spmv_top: 30
 passed`, `SIGNOFF PASS spmv_partition: 29 passed`), and its record is `runs/release.rst`.
