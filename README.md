@@ -177,7 +177,7 @@ CI runs on every landing (`bash .ci/run`): sign-off's lock, design, bench, mutan
 coverage checks on the top, lock, design, bench and coverage on the partition, the unit
 benches and their bad input, the partition flow through placement with
 `scripts/check_floorplan.tcl`, and `signoff run --early` on both levels, the function
-checks beside the partition build. It passed in a clean clone of `48bec1f` with an empty HOME in 612 s (10 minutes).
+checks beside the partition build. It passed in a clean clone of `79c0962` with an empty HOME in 574 s (10 minutes).
 
 ## Using it
 
